@@ -33,7 +33,18 @@ def map_points(words):
 
 
 def rrc_vector(t, rolloff):
-    return np.array([roms.rrc_pulse(value, rolloff) for value in np.ravel(t)]).reshape(np.shape(t))
+    t = np.asarray(t, dtype=float)
+    b = rolloff
+    out = np.empty_like(t)
+    centre = np.abs(t) < 1e-9
+    edge = np.abs(np.abs(t) - 1 / (4 * b)) < 1e-9
+    rest = ~(centre | edge)
+    tr = t[rest]
+    out[rest] = ((np.sin(np.pi * tr * (1 - b)) + 4 * b * tr * np.cos(np.pi * tr * (1 + b)))
+                 / (np.pi * tr * (1 - (4 * b * tr) ** 2)))
+    out[centre] = roms.rrc_pulse(0.0, b)
+    out[edge] = roms.rrc_pulse(1 / (4 * b), b)
+    return out
 
 
 def shaped(points, times, rolloff=roms.RRC_ROLLOFF, span=SATELLITE_SPAN):
@@ -64,7 +75,7 @@ class Echo:
 
 
 def downlink(points, echo, samples, rng):
-    """Returns the clean echo, the far signal plus noise, and the times of the echo."""
+    """Returns the clean echo, the far signal plus noise, the echo times and the echo scale."""
     n = np.arange(samples)
     times = echo.start + n * echo.rate / 4
     main = shaped(points, times)
@@ -83,7 +94,7 @@ def downlink(points, echo, samples, rng):
 
     noise = (rng.standard_normal(samples) + 1j * rng.standard_normal(samples)) / np.sqrt(2)
     noise *= echo.amplitude * 10 ** (echo.noise_level / 20)
-    return clean, far + noise, times
+    return clean, far + noise, times, scale
 
 
 def quantize(signal, bits=10):

@@ -17,12 +17,8 @@ ADDR = {
     "CINIT": 0x014,
     "GAIN": 0x018,
     "LOCK": 0x01C,
-    "CMD": 0x020,
     "MAP": 0x040,
     "TAP": 0x080,
-    "STATUS": 0x100,
-    "PRES": 0x114,
-    "PSMP": 0x118,
 }
 
 CTRL_ENABLE = 1 << 0

@@ -1,4 +1,4 @@
-# Provisional values until the RTL fixes them. Every script reads them from here.
+# provisional until the RTL fixes them, and read by every script from here
 START = 0
 LAT_RES = 6
 L_C = 20
