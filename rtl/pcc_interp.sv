@@ -42,8 +42,8 @@ module pcc_interp (
   logic signed [17:0]  product_q [8];
   logic signed [19:0]  partial_i [2];
   logic signed [19:0]  partial_q [2];
-  logic signed [20:0]  acc_i;
-  logic signed [20:0]  acc_q;
+  logic signed [12:0]  rounded_i;
+  logic signed [12:0]  rounded_q;
 
   function automatic logic [11:0] saturate(input logic [12:0] value);
     if (value[12] != value[11]) begin
@@ -73,9 +73,10 @@ module pcc_interp (
   end
 
   // window position and advance
-  // The nco runs three cycles ahead of the window capture. The samples of
-  // one window start at the nco cycle of phase 2, so the carries that move
-  // the next window are all known when win_advance loads at the phase 3 edge.
+  // The nco runs three cycles ahead of the window capture, and each window
+  // serves four samples from an nco cycle of phase 2 on. Every carry that moves
+  // the next window is then known at the edge that starts phase 3, the only
+  // edge on which win_advance loads, so it never changes under a clk_sym edge.
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       skip_1 <= 1'b0;
@@ -166,12 +167,12 @@ module pcc_interp (
   end
 
   // final sum, rounding, saturation
-  assign acc_i = 21'(partial_i[0]) + 21'(partial_i[1]) + 21'sd128;
-  assign acc_q = 21'(partial_q[0]) + 21'(partial_q[1]) + 21'sd128;
+  assign rounded_i = 13'((21'(partial_i[0]) + 21'(partial_i[1]) + 21'sd128) >>> 8);
+  assign rounded_q = 13'((21'(partial_q[0]) + 21'(partial_q[1]) + 21'sd128) >>> 8);
 
   always_ff @(posedge clk_smp) begin
-    x_i <= saturate(acc_i[20:8]);
-    x_q <= saturate(acc_q[20:8]);
+    x_i <= saturate(rounded_i);
+    x_q <= saturate(rounded_q);
   end
 
 endmodule
