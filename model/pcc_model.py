@@ -186,7 +186,7 @@ class Model:
         weights = [[re << 8, im << 8] for re, im in config.taps]
         history_i = [0] * taps
         history_q = [0] * taps
-        updates = [None] * (LMS_DELAY + 1)
+        updates = [None] * LMS_DELAY
         u_t = u_c = 0
         integ_t = integ_c = 0
         pending_t = []

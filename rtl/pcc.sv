@@ -121,6 +121,22 @@ module pcc
   logic [31:0]  tstep;
   logic [31:0]  cstep;
 
+  // symbol FIFO and window handshake
+  logic [11:0] fifo_sym;
+  logic [1:0]  fifo_count;
+  logic        fifo_active;
+  logic [2:0]  win_pop;
+  logic        win_underflow;
+
+  // detector lanes
+  logic [1:0]  det_valid;
+  logic [1:0]  det_slot_0;
+  logic [1:0]  det_slot_1;
+  logic [15:0] det_e_t_0;
+  logic [15:0] det_e_c_0;
+  logic [15:0] det_e_t_1;
+  logic [15:0] det_e_c_1;
+
   // scan chains are stitched in the layout
   assign scan_out = 8'h00;
 
@@ -175,7 +191,56 @@ module pcc
     );
   end
 
-  // HBUF_RD_SYMWIN
+  pcc_hbuf_rd u_hbuf_rd (
+    .clk_half       (clk_half),
+    .rst_half_n     (rst_half_n),
+    .tx_rst_half_n  (tx_rst_half_n),
+    .half_second    (half_second),
+    .test_mode      (test_mode),
+    .wp_gray        (wp_gray),
+    .wr_full        (wr_full),
+    .cfg_enable     (cfg_enable),
+    .cfg_delay      (cfg_delay),
+    .dbg_req        (dbg_req),
+    .dbg_addr       (dbg_addr),
+    .rd_data        (rd_data),
+    .win_pop        (win_pop),
+    .win_underflow  (win_underflow),
+    .win_run        (run),
+    .rd_en          (rd_en),
+    .rd_addr        (rd_addr),
+    .dbg_done       (dbg_done),
+    .dbg_data       (dbg_data),
+    .st_written     (st_written),
+    .st_rp          (st_rp),
+    .st_underflow   (st_underflow),
+    .st_overflow    (st_overflow),
+    .st_tx_reset    (st_tx_reset),
+    .st_full        (st_full),
+    .st_tx_in_reset (st_tx_in_reset),
+    .buf_err        (buf_err),
+    .fifo_sym       (fifo_sym),
+    .fifo_count     (fifo_count),
+    .fifo_active    (fifo_active)
+  );
+
+  pcc_symwin u_symwin (
+    .clk_sym       (clk_sym),
+    .rst_sym_n     (rst_sym_n),
+    .cfg_enable    (cfg_enable),
+    .cfg_map       (cfg_map),
+    .win_advance   (win_advance),
+    .cmd_slip_fwd  (cmd_slip_fwd),
+    .cmd_slip_back (cmd_slip_back),
+    .fifo_sym      (fifo_sym),
+    .fifo_count    (fifo_count),
+    .fifo_active   (fifo_active),
+    .buf_err       (buf_err),
+    .win_sym       (win_sym),
+    .run           (run),
+    .win_pop       (win_pop),
+    .win_underflow (win_underflow)
+  );
 
   pcc_interp u_interp (
     .clk_smp     (clk_smp),
@@ -230,7 +295,66 @@ module pcc
     .psmp       (psmp)
   );
 
-  // DET_LOOP
+  pcc_det u_det (
+    .clk_smp     (clk_smp),
+    .rst_smp_n   (rst_smp_n),
+    .smp_phase   (smp_phase),
+    .clk_half    (clk_half),
+    .rst_half_n  (rst_half_n),
+    .half_second (half_second),
+    .y_i         (y_i),
+    .y_q         (y_q),
+    .y_active    (y_active),
+    .y_instant   (y_instant),
+    .s_i         (s_i),
+    .s_q         (s_q),
+    .s_valid     (s_valid),
+    .det_valid   (det_valid),
+    .det_slot_0  (det_slot_0),
+    .det_slot_1  (det_slot_1),
+    .det_e_t_0   (det_e_t_0),
+    .det_e_c_0   (det_e_c_0),
+    .det_e_t_1   (det_e_t_1),
+    .det_e_c_1   (det_e_c_1)
+  );
+
+  pcc_loop u_loop (
+    .clk_sym    (clk_sym),
+    .rst_sym_n  (rst_sym_n),
+    .clk_smp    (clk_smp),
+    .rst_smp_n  (rst_smp_n),
+    .smp_phase  (smp_phase),
+    .det_valid  (det_valid),
+    .det_slot_0 (det_slot_0),
+    .det_slot_1 (det_slot_1),
+    .det_e_t_0  (det_e_t_0),
+    .det_e_c_0  (det_e_c_0),
+    .det_e_t_1  (det_e_t_1),
+    .det_e_c_1  (det_e_c_1),
+    .y_active   (y_active),
+    .y_instant  (y_instant),
+    .cfg_tloop  (cfg_tloop),
+    .cfg_cloop  (cfg_cloop),
+    .cfg_kp_t   (cfg_kp_t),
+    .cfg_ki_t   (cfg_ki_t),
+    .cfg_kp_c   (cfg_kp_c),
+    .cfg_ki_c   (cfg_ki_c),
+    .cfg_thr_t  (cfg_thr_t),
+    .cfg_thr_c  (cfg_thr_c),
+    .cfg_tstep  (cfg_tstep),
+    .cfg_cfreq  (cfg_cfreq),
+    .run        (run),
+    .buf_err    (buf_err),
+    .tstep      (tstep),
+    .cstep      (cstep),
+    .status     (status),
+    .st_e_t     (st_e_t),
+    .st_e_c     (st_e_c),
+    .st_tinteg  (st_tinteg),
+    .st_cinteg  (st_cinteg),
+    .st_tlock   (st_tlock),
+    .st_clock   (st_clock)
+  );
 
   pcc_apb u_apb (
     .pclk           (pclk),
