@@ -326,19 +326,28 @@ scan-based test). ``scan_out`` is tied low until the chains are stitched.
 Pipeline constants
 ==================
 
-These figures tie the sample index to the ports. They are fixed by the RTL and
-tested by the bench.
+These figures tie the sample index to the ports. They follow from the
+registers of the RTL and are tested by the bench.
 
 ========= ===== ==============================================================
 Name      Value Meaning
 ========= ===== ==============================================================
-LAT_RES   TBD   clk_smp cycles from a sample at smp_i to its residual at res_i
-L_C       TBD   samples from a symbol-instant sample to the first sample whose
-                cstep includes its carrier result
-L_T       TBD   the same for the timing result and tstep
-START     TBD   clk_smp cycles from the clk_sym_out edge that first shows
-                RUNNING to the port cycle of the sample paired with n = 0
+LAT_RES   5     clk_smp cycles from a sample at smp_i to its residual at res_i
+L_C       20    samples from a symbol-instant sample to the first sample whose
+                cstep includes its carrier result (16 register cycles, plus 4
+                rotator stages, less the cycle in which cstep is read)
+L_T       26    the same for the timing result and tstep (16, plus 4 rotator
+                and 6 interpolator stages)
+START     0     clk_smp cycles from the first rising clk_sym_out edge at which
+                status bit 30 (RUNNING) is sampled high to the cycle whose
+                sample at smp_i is paired with n = 0
 ========= ===== ==============================================================
+
+The canceller starts (the window holds ``a[RP0 .. RP0+8]`` and ``n = 0``
+enters the timing NCO) 23 or 25 clk_smp cycles after the CTRL write's load
+reaches the core, whichever phase the load falls on. ``TSTEP + u_t`` must stay
+at or below 0x55555555, so that at most one symbol instant falls in any three
+consecutive samples.
 
 Units
 =====

@@ -1,5 +1,5 @@
-# provisional until the RTL fixes them, and read by every script from here
+# fixed by the RTL: see the pipeline constants of the block specification
 START = 0
-LAT_RES = 6
+LAT_RES = 5
 L_C = 20
-L_T = 30
+L_T = 26
