@@ -1,7 +1,7 @@
 package pcc_pkg;
 
   // equalizer size, 2 to 4
-  parameter int EQ_TAPS = 3;
+  parameter int EQ_TAPS = 2;
 
   parameter int SMP_W = 10;
   parameter int RES_W = 12;
