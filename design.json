@@ -24,28 +24,79 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_smp", "period_ns": 11.904, "target_ns": 11.904},
-    {"port": "clk_tx", "period_ns": 33.333, "target_ns": 33.333},
-    {"port": "pclk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_smp",
+      "period_ns": 11.904,
+      "target_ns": 11.904
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 33.333,
+      "target_ns": 33.333
+    },
+    {
+      "port": "pclk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tx_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "pcc_tb",
-    "files": ["tb/pcc_tb.sv"],
+    "files": [
+      "tb/pcc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=frozen",
+      "+test=acquire",
+      "+test=drift",
+      "+test=gaps",
+      "+test=apb",
+      "+test=uplink",
+      "+test=buffer",
+      "+test=resets",
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/pcc_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "Makefile", "sdc": ["constraints/pcc_func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/pcc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
