@@ -349,6 +349,58 @@ reaches the core, whichever phase the load falls on. ``TSTEP + u_t`` must stay
 at or below 0x55555555, so that at most one symbol instant falls in any three
 consecutive samples.
 
+Size and tap count
+==================
+
+``EQ_TAPS`` is 2. The first synthesis of the whole block (Yosys with Booth
+multipliers and Kogge-Stone adders, ABC mapping for delay at 11.904 ns on the
+ss library) gave the logic cells below, counted without buffers and ties and
+without the SRAMs.
+
+=============== ============= =============
+Unit            EQ_TAPS = 3   EQ_TAPS = 2
+=============== ============= =============
+pcc_eq          23,063        16,233
+pcc_interp      7,048         7,048
+pcc_loop        4,699         4,699
+pcc_apb         3,569         3,428
+pcc_det         2,968         2,968
+pcc_rot         2,966         2,966
+pcc_hbuf_rd     1,663         1,707
+pcc_symwin      1,212         1,223
+pcc_hbuf_wr     226           226
+others          2,275         1,272
+total           48,686        41,770
+=============== ============= =============
+
+Two taps come nearest the planned 37,000 cells. The reference model
+(``python3 scripts/gen_vectors.py --figures``) shows that the second tap is
+needed and the third gains nothing on the modelled channel:
+
+======== ===================== =========================
+EQ_TAPS  acquire cancellation  workload cancellation
+======== ===================== =========================
+1        17.42 dB              17.08 dB
+2        20.98 dB              21.13 dB
+3        20.83 dB              20.92 dB
+4        20.13 dB              20.75 dB
+======== ===================== =========================
+
+Cancellation is the echo power over the echo left in the residual, on the last
+quarter of each scenario. It is limited by the timing detector's bias of about
+0.08 symbol, because the symbol-instant sample lies up to a quarter symbol
+after the symbol point (see Known limitations).
+
+Known limitations
+=================
+
+* The timing detector takes the sample two after the previous instant as the
+  midpoint, so its zero lies about 0.08 symbol off the echo, which costs about
+  6 dB of cancellation against exact timing (27.5 dB loop-frozen at the right
+  phase against 21 dB in closed loop).
+* The lock flags compare single-symbol errors with a threshold, so they
+  separate a converged loop from a pulling one only coarsely.
+
 Units
 =====
 

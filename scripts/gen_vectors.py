@@ -128,7 +128,7 @@ def figures():
     model = pcc_model.Model()
     print("%-10s %8s %16s %18s" % ("scenario", "EQ_TAPS", "suppression (dB)", "cancellation (dB)"))
     for name in ("acquire", "workload"):
-        for eq_taps in (2, 3, 4):
+        for eq_taps in (1, 2, 3, 4):
             case = scenarios.build(scenarios.by_name(name), eq_taps)
             trace = model.run(case.config, case.symbols, case.smp_i, case.smp_q, case.smp_valid)
             print("%-10s %8d %16.2f %18.2f" % (name, eq_taps, suppression(case, trace),
@@ -140,7 +140,7 @@ def main():
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and fail if tests/cases differs")
     parser.add_argument("--figures", action="store_true",
-                        help="print the cancellation figures at EQ_TAPS = 2, 3 and 4")
+                        help="print the cancellation figures at EQ_TAPS = 1 to 4")
     args = parser.parse_args()
     eq_taps = pcc_model.eq_taps_from_package()
 
