@@ -369,7 +369,7 @@ pcc_rot         2,966         2,966
 pcc_hbuf_rd     1,663         1,707
 pcc_symwin      1,212         1,223
 pcc_hbuf_wr     226           226
-others          2,275         1,272
+others          1,272         1,272
 total           48,686        41,770
 =============== ============= =============
 
