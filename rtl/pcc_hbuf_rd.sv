@@ -226,9 +226,14 @@ module pcc_hbuf_rd (
   end
 
   // symbol fifo, four words
+  // The landing word is decoded into constant slices. A part-select write at
+  // a variable offset becomes a shift by a negative amount in the synthesized
+  // netlist, which Verilator evaluates wrongly.
   always_ff @(posedge clk_half) begin
-    if (read_fetch) begin
-      storage[{land_word[1:0], 5'd0} +: 32] <= read_word;
+    for (int w = 0; w < 4; w++) begin
+      if (read_fetch && land_word[1:0] == 2'(w)) begin
+        storage[32*w +: 32] <= read_word;
+      end
     end
   end
 
