@@ -48,6 +48,8 @@ module pcc_loop (
   logic        [15:0] error_c_1;
 
   logic        [3:0]  kp_t;
+  logic        [15:0] threshold_t;
+  logic        [15:0] threshold_c;
   logic        [3:0]  ki_t;
   logic        [3:0]  kp_c;
   logic        [3:0]  ki_c;
@@ -138,6 +140,8 @@ module pcc_loop (
     ki_c <= cfg_ki_c;
     nominal_t <= cfg_tstep;
     nominal_c <= cfg_cfreq;
+    threshold_t <= cfg_thr_t;
+    threshold_c <= cfg_thr_c;
   end
 
   // pi filters, lane 0 then lane 1
@@ -192,10 +196,10 @@ module pcc_loop (
   end
 
   // lock counters
-  assign timing_count_0 = error_valid[0] ? count(timing_count, error_t_0, cfg_thr_t) : timing_count;
-  assign timing_count_1 = error_valid[1] ? count(timing_count_0, error_t_1, cfg_thr_t) : timing_count_0;
-  assign carrier_count_0 = error_valid[0] ? count(carrier_count, error_c_0, cfg_thr_c) : carrier_count;
-  assign carrier_count_1 = error_valid[1] ? count(carrier_count_0, error_c_1, cfg_thr_c) : carrier_count_0;
+  assign timing_count_0 = error_valid[0] ? count(timing_count, error_t_0, threshold_t) : timing_count;
+  assign timing_count_1 = error_valid[1] ? count(timing_count_0, error_t_1, threshold_t) : timing_count_0;
+  assign carrier_count_0 = error_valid[0] ? count(carrier_count, error_c_0, threshold_c) : carrier_count;
+  assign carrier_count_1 = error_valid[1] ? count(carrier_count_0, error_c_1, threshold_c) : carrier_count_0;
   assign timing_locked = timing_on && timing_count_1 == 6'(LOCK_FULL);
   assign carrier_locked = carrier_on && carrier_count_1 == 6'(LOCK_FULL);
 
