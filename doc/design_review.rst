@@ -153,7 +153,8 @@ the finding. Bench runs are named by their plusargs (see the testbench page).
      - medium
      - A sticky FULL flag on ``clk_tx``, cleared only by ``rst_tx_n``, is
        synchronized to ``clk_half``, and the written count derives from it.
-     - ``test=buffer``
+     - ``test=buffer`` (40,000 symbols written, then ``rst_n`` alone and an
+       enable with DELAY 16,000; then ``rst_tx_n`` alone)
    * - R18
      - A 16-symbol margin does not cover the packer, the window and the
        prefetch, so the reader can fetch a word that is still being packed.
@@ -161,4 +162,5 @@ the finding. Bench runs are named by their plusargs (see the testbench page).
      - RP is the window's first symbol, the read side fetches only words that
        lie wholly below WP, and the margin is derived from window, FIFO,
        packer and read latency (40 symbols).
-     - ``test=buffer``
+     - ``test=buffer`` (DELAY 39 to 64 with the uplink at 21 Msym/s, residual
+       bit-exact until the error shows)

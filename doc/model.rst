@@ -169,6 +169,7 @@ File                Line format
 ``NAME_res.hex``    ``{valid, i[11:0], q[11:0]}``, the model's residual (lines with
                     valid low are not compared)
 ``NAME_info.hex``   32-bit words, listed below
+``NAME_err.hex``    ``{n[15:0], e_t[15:0], e_c[15:0]}`` for each symbol instant
 ``pipeline.hex``    START, LAT_RES, L_C, L_T
 =================== ======================================================================
 

@@ -338,6 +338,9 @@ L_C       20    samples from a symbol-instant sample to the first sample whose
                 rotator stages, less the cycle in which cstep is read)
 L_T       26    the same for the timing result and tstep (16, plus 4 rotator
                 and 6 interpolator stages)
+LAT_ERR   14    the e_t and e_c fields of status, as seen at the clk_smp edge
+                that takes sample m, belong to the last symbol instant at or
+                before m - 14
 START     0     clk_smp cycles from the first rising clk_sym_out edge at which
                 status bit 30 (RUNNING) is sampled high to the cycle whose
                 sample at smp_i is paired with n = 0

@@ -65,6 +65,11 @@ def render(case, trace):
         "%07x" % (valid << 24 | (i & 0xFFF) << 12 | (q & 0xFFF))
         for i, q, valid in zip(trace.res_i.tolist(), trace.res_q.tolist(), case.smp_valid.tolist())])
 
+    instants = np.flatnonzero(trace.instant)
+    files[name + "_err.hex"] = hex_file([
+        "%04x%04x%04x" % (n, trace.err_t[n] & 0xFFFF, trace.err_c[n] & 0xFFFF)
+        for n in instants.tolist()])
+
     figure = suppression(case, trace)
     minimum = int(np.floor((figure - scenario.margin_db) * 10))
     locks = int(trace.tlock[-1]) | int(trace.clock[-1]) << 1

@@ -9,6 +9,8 @@ module pcc_tb;
   localparam int MAX_SMP  = 65536;
   localparam int MAX_REGS = 256;
   localparam int HIST     = 1024;
+  localparam int MAX_ERR  = 16384;
+  localparam int STATUS_LAG = 14;
 
   localparam logic [11:0] A_CTRL     = 12'h000;
   localparam logic [11:0] A_DELAY    = 12'h004;
@@ -46,6 +48,7 @@ module pcc_tb;
   // modes
   localparam int SMP_IDLE   = 0;
   localparam int SMP_RANDOM = 1;
+  localparam int SMP_FULL   = 2;
   localparam int CHECK_NONE   = 0;
   localparam int CHECK_PASS   = 1;
   localparam int TX_IDLE    = 0;
@@ -137,6 +140,7 @@ module pcc_tb;
   int     seed = 1;
   realtime deadline = 0;
   bit     clocks_on = 1'b0;
+  bit     smp_hold = 1'b0;
 
   // clocks
   real     smp_period = 11.904;
@@ -166,12 +170,23 @@ module pcc_tb;
   logic [31:0] residual_vector  [MAX_SMP];
   logic [63:0] register_vector  [MAX_REGS];
   logic [31:0] info_vector [16];
+  logic [47:0] error_vector [MAX_ERR];
   string       case_name = "";
   int          case_n = 0;
   int          case_s = 0;
   int          case_delay = 0;
   int          case_regs = 0;
   int          case_instants = 0;
+  int          error_shown = 0;
+  bit          error_window = 1'b0;
+  int          error_seen [$];
+  longint      error_compared = 0;
+  bit          margin_mode = 1'b0;
+  longint      buf_err_at = -1;
+  longint      stopped = 0;
+  int          margin_rp0 = 0;
+  int          margin_shown = 0;
+  int          distance_min = 0;
 
   // clk_smp domain monitor state
   logic [21:0] driven   [HIST];
@@ -213,6 +228,8 @@ module pcc_tb;
   // clk_tx domain state
   int          tx_mode = TX_IDLE;
   bit          tx_from_vec = 1'b0;
+  int          tx_first = 0;
+  int          tx_filler = 0;
   longint      tx_sent = 0;
   longint      tx_limit = -1;
   bit          tx_transferred = 1'b0;
@@ -225,6 +242,7 @@ module pcc_tb;
   int          burst_pos = 0;
   int          gap_left = 0;
   real         gap_acc = 0.0;
+  real         burst_rate = 0.7;
   bit          tx_measure = 1'b0;
   longint      tx_measure_cycles = 0;
   longint      tx_measure_fires = 0;
@@ -295,6 +313,14 @@ module pcc_tb;
     wait (clocks_on);
     #(smp_offset);
     while (clocks_on) begin
+      // a held clock keeps its edge times, so resets still keep clear of them
+      if (smp_hold) begin
+        smp_edge_t = $realtime;
+        #(smp_period / 2.0);
+        smp_edge_t = $realtime;
+        #(smp_period / 2.0);
+        continue;
+      end
       smp_pre_edge();
       smp_count++;
       smp_edge_t = $realtime;
@@ -401,6 +427,8 @@ module pcc_tb;
     bit settled;
     bit want;
     logic [31:0] expect_res;
+    logic [31:0] expect_error_fields;
+    int distance;
     logic [11:0] s_i;
     logic [11:0] s_q;
 
@@ -411,11 +439,11 @@ module pcc_tb;
       if (status_q != 0)
         fail($sformatf("status %h during rst_n, expected 0", status_q));
     end
-    if (!rstn_at_edge_prev && sym_q)
+    if (!rstn_at_edge_prev && sym_q && !test_mode)
       fail("clk_sym_out high in a clk_smp cycle that started with rst_n asserted");
 
     // status moves only after a rising clk_sym_out edge
-    if (status_q != status_prev && !(sym_q && !sym_prev) && cycle_clean && clean_run > 1)
+    if (status_q != status_prev && !(sym_q && !sym_prev) && cycle_clean && clean_run > 1 && !test_mode)
       fail($sformatf("status changed from %h to %h at a clk_smp edge without a rising clk_sym_out edge", status_prev, status_q));
 
     if (cycle_clean && clean_run > 8) begin
@@ -425,6 +453,34 @@ module pcc_tb;
         fail("status RUNNING high while the canceller must stay stopped");
       if (expect_no_error && status_q[S_BUF_ERR])
         fail($sformatf("status BUF_ERR set unexpectedly (status %h)", status_q));
+    end
+
+    // status error fields
+    n = c - vector_start;
+    if (vector_start >= 0 && n >= 0 && n < case_s && (skip_to == 0 || n < skip_from) && !margin_mode) begin
+      while (error_shown < case_instants && longint'(error_vector[error_shown][47:32]) <= n - STATUS_LAG)
+        error_shown++;
+      if (sym_q && !sym_prev && cycle_clean) begin
+        expect_error_fields = error_shown > 0 ? error_vector[error_shown - 1][31:0] : 32'h0;
+        error_compared++;
+        if (status_q[27:0] != {expect_error_fields[15:2], expect_error_fields[31:18]})
+          fail($sformatf("%s n = %0d: status e_t %h e_c %h, model %h %h from instant %0d", case_name, n,
+                         status_q[13:0], status_q[27:14], expect_error_fields[31:18], expect_error_fields[15:2],
+                         error_shown > 0 ? int'(error_vector[error_shown - 1][47:32]) : -1));
+      end
+      if (error_window && (error_seen.size() == 0 || error_seen[$] != error_shown))
+        error_seen.push_back(error_shown);
+    end
+
+    // uplink lead over the window
+    if (margin_mode && vector_start >= 0 && n >= 0 && n < case_s) begin
+      if (buf_err_at < 0 && status_q[S_BUF_ERR])
+        buf_err_at = c;
+      while (margin_shown < case_instants && longint'(error_vector[margin_shown][47:32]) <= n)
+        margin_shown++;
+      distance = int'((accepted / 8) * 8) - (margin_rp0 + margin_shown);
+      if (buf_err_at < 0 && distance < distance_min)
+        distance_min = distance;
     end
 
     // residual against the sample LAT_RES cycles earlier
@@ -460,9 +516,17 @@ module pcc_tb;
         compared++;
         if (want != driven_word[21])
           fail($sformatf("vector %s: res.hex and smp.hex disagree on valid at n = %0d", case_name, n));
-        else if (res_i_q != expect_res[23:12] || res_q_q != expect_res[11:0])
-          fail($sformatf("%s n = %0d: residual (%0d, %0d), model (%0d, %0d)", case_name, n,
-                         $signed(res_i_q), $signed(res_q_q), $signed(expect_res[23:12]), $signed(expect_res[11:0])));
+        else if (!margin_mode || buf_err_at < 0 || c <= buf_err_at + 64) begin
+          if ((res_i_q != expect_res[23:12] || res_q_q != expect_res[11:0])
+              && !(margin_mode && buf_err_at >= 0 && res_i_q == s_i && res_q_q == s_q))
+            fail($sformatf("%s n = %0d: residual (%0d, %0d), model (%0d, %0d)", case_name, n,
+                           $signed(res_i_q), $signed(res_q_q), $signed(expect_res[23:12]), $signed(expect_res[11:0])));
+        end else if (res_i_q != s_i || res_q_q != s_q) begin
+          fail($sformatf("%s n = %0d: residual (%0d, %0d) still carries an echo after BUF_ERR", case_name, n,
+                         $signed(res_i_q), $signed(res_q_q)));
+        end
+        if (margin_mode && buf_err_at >= 0 && res_i_q == s_i && res_q_q == s_q)
+          stopped++;
       end
       residuals_valid++;
       if (n >= case_s - case_s / 4) begin
@@ -500,8 +564,8 @@ module pcc_tb;
       valid = word[20];
       i_value = word[19:10];
       q_value = word[9:0];
-    end else if (smp_mode == SMP_RANDOM) begin
-      valid = ($urandom_range(0, 7) != 0);
+    end else if (smp_mode == SMP_RANDOM || smp_mode == SMP_FULL) begin
+      valid = smp_mode == SMP_FULL || $urandom_range(0, 7) != 0;
       i_value = 10'($urandom);
       q_value = 10'($urandom);
     end
@@ -591,7 +655,7 @@ module pcc_tb;
             burst_pos++;
             if (burst_pos == 8) begin
               burst_pos = 0;
-              gap_acc = gap_acc + (8.0 / 0.7 - 8.0);
+              gap_acc = gap_acc + (8.0 / burst_rate - 8.0);
               gap_left = int'($floor(gap_acc));
               gap_acc = gap_acc - gap_left;
             end
@@ -603,10 +667,12 @@ module pcc_tb;
     end
     tx_valid = want;
     if (want)
-      tx_sym = tx_from_vec ? symbol_vector[tx_sent][3:0] : 4'($urandom);
+      tx_sym = (tx_from_vec && tx_sent >= tx_filler) ? symbol_vector[tx_first + tx_sent - tx_filler][3:0] : 4'($urandom);
   endtask
 
-  task automatic tx_run(input int mode, input bit from_vec, input longint limit);
+  task automatic tx_run(input int mode, input bit from_vec, input longint limit, input int first = 0, input int filler = 0);
+    tx_first = first;
+    tx_filler = filler;
     tx_sent = 0;
     tx_limit = limit;
     tx_from_vec = from_vec;
@@ -1040,6 +1106,17 @@ module pcc_tb;
         last++;
     check(last == 0 && residual_vector[case_s] === 32'hFFFF_FFFF, $sformatf("%s missing, unreadable, not %0d residuals or not matching smp.hex", file, case_s));
 
+    file = case_file(name, "err");
+    for (int k = 0; k < MAX_ERR; k++)
+      error_vector[k] = 48'hFFFF_FFFF_FFFF;
+    $readmemh(file, error_vector);
+    last = 0;
+    for (int k = 0; k < case_instants && k < MAX_ERR; k++)
+      if (error_vector[k][47:32] >= 16'(case_s) || (k > 0 && error_vector[k][47:32] <= error_vector[k - 1][47:32]))
+        last++;
+    check(case_instants > 0 && case_instants < MAX_ERR && last == 0 && error_vector[case_instants] === 48'hFFFF_FFFF_FFFF,
+          $sformatf("%s missing, unreadable or not %0d instants in order", file, case_instants));
+
     file = case_file(name, "regs");
     for (int k = 0; k < MAX_REGS; k++)
       register_vector[k] = 64'hFFFF_FFFF_FFFF_FFFF;
@@ -1059,6 +1136,30 @@ module pcc_tb;
   endtask
 
   // model scenario run
+
+  // The snapshot is taken at some clk_smp edge inside the STATUS read, so ERR must hold one of the instants
+  // that the status port showed during that read, in full width.
+  task automatic check_err_snapshot();
+    logic [31:0] value;
+    logic [31:0] want;
+    bit found;
+    string shown;
+    error_seen.delete();
+    error_seen.push_back(error_shown);
+    error_window = 1'b1;
+    read_status(value);
+    error_window = 1'b0;
+    apb_rd(A_ERR, value);
+    found = 1'b0;
+    shown = "";
+    foreach (error_seen[k]) begin
+      want = error_seen[k] > 0 ? {error_vector[error_seen[k] - 1][15:0], error_vector[error_seen[k] - 1][31:16]} : 32'h0;
+      shown = {shown, $sformatf(" %h", want)};
+      if (value == want)
+        found = 1'b1;
+    end
+    check(found, $sformatf("ERR %h is none of the model's instants shown during the STATUS read:%s", value, shown));
+  endtask
 
   task automatic run_case(input string name, input bit workload, input bit slip);
     int written;
@@ -1096,6 +1197,8 @@ module pcc_tb;
     residuals_valid = 0;
     power_sample = 0;
     power_residual = 0;
+    error_shown = 0;
+    error_compared = 0;
     for (int k = 0; k < case_regs - 1; k++)
       apb_wr(register_vector[k][43:32], register_vector[k][31:0]);
     vector_armed = 1'b1;
@@ -1142,6 +1245,13 @@ module pcc_tb;
       check(skip_to + 600 < case_s, "slip: too few samples left after the slip back");
     end
 
+    if (!slip) begin
+      step = {name, ": ERR snapshot"};
+      while (smp_count < vector_start + case_s / 2)
+        @(posedge clk_smp);
+      check_err_snapshot();
+    end
+
     step = {name, ": stream"};
     while (smp_count < end_cycle)
       @(posedge clk_smp);
@@ -1160,6 +1270,7 @@ module pcc_tb;
       if (!sample_vector[k][20])
         all_valid = 1'b0;
     check(compared > 0, "no residual was compared");
+    check(error_compared > (slip ? case_s / 16 : case_s / 8), $sformatf("only %0d status error fields compared", error_compared));
     check(status_q[S_TLOCK] == info_vector[3][0] && status_q[S_CLOCK] == info_vector[3][1],
           $sformatf("lock flags at the end TLOCK %0d CLOCK %0d, model %0d %0d", status_q[S_TLOCK], status_q[S_CLOCK], info_vector[3][0], info_vector[3][1]));
     read_status(value);
@@ -1474,6 +1585,14 @@ module pcc_tb;
 
   // history buffer errors
 
+  // FULL is left open within 64 symbols of 32,768
+  task automatic check_full_bits(input logic [31:0] value, input string what);
+    if (accepted < 32768 - 64 || accepted >= 32768 + 64)
+      check(value[S_FULL] == (accepted >= 32768), $sformatf("%s: STATUS %h, FULL should be %0d after %0d symbols",
+                                                            what, value, accepted >= 32768, accepted));
+    check(!value[S_TX_IN_RST], $sformatf("%s: STATUS %h shows TX_IN_RESET outside rst_tx_n", what, value));
+  endtask
+
   task automatic expect_error(input int bit_index, input string what, input real limit_ns = 20000.0);
     logic [31:0] value;
     if (expect_run != RUN_OFF)
@@ -1490,10 +1609,12 @@ module pcc_tb;
           $sformatf("%s: STATUS %h, expected BUF_ERR and bit %0d", what, value, bit_index));
     check(value[2:0] == 3'(1 << bit_index) || bit_index == S_TX_RESET,
           $sformatf("%s: STATUS %h has other error bits", what, value));
+    check_full_bits(value, what);
     apb_wr(A_CTRL, 32'h0);
     repeat (60) @(posedge clk_smp);
     read_status(value);
     check(value[bit_index], $sformatf("%s: the error bit did not stay set after the disable (STATUS %h)", what, value));
+    check_full_bits(value, what);
     check_mode = CHECK_NONE;
     expect_run = RUN_ANY;
   endtask
@@ -1524,7 +1645,7 @@ module pcc_tb;
     int written;
     int rp;
 
-    begin_test("buffer", 4000.0);
+    begin_test("buffer", 6000.0);
     full_reset();
     smp_mode = SMP_RANDOM;
     pick_config();
@@ -1601,7 +1722,12 @@ module pcc_tb;
     check(rp >= 32768 && written == 32768, $sformatf("RP %0d and written count %0d, expected above 32,768 and FULL", rp, written));
     expect_run = RUN_ANY;
     expect_no_error = 1'b0;
-    reset_pulse(1'b0, 1'b1, 1'b0);
+    reset_assert(1'b0, 1'b1, 1'b0);
+    #100;
+    read_status(value);
+    check(value[S_TX_IN_RST] && !value[S_FULL] && value[1:0] == 0,
+          $sformatf("STATUS %h during rst_tx_n, expected TX_IN_RESET and FULL clear", value));
+    reset_release(1'b0, 1'b1, 1'b0);
     expect_error(S_TX_RESET, "TX_RESET with RP above 32,768", 4000.0);
     read_status(value);
     check(!value[S_FULL], $sformatf("FULL still set after rst_tx_n (STATUS %h)", value));
@@ -1622,7 +1748,47 @@ module pcc_tb;
     expect_run = RUN_ANY;
     expect_no_error = 1'b0;
     disable_and_wait("disable");
+
+    // wrapped buffer across rst_n alone
+    step = "rst_n alone after 40,000 symbols";
     tx_stop();
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    tx_run(TX_CONT, 1'b0, 40000);
+    tx_wait_sent(40000, "40,000 symbols");
+    tx_stop();
+    repeat (20) @(posedge clk_smp);
+    read_ptr(written, rp);
+    check(written == 32768, $sformatf("written count %0d after 40,000 symbols, expected 32,768", written));
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    apb_core(1'b0, A_STATUS, 32'h0, value, 1'b1);
+    check(value[S_FULL] && value[2:0] == 0 && !value[S_BUF_ERR], $sformatf("STATUS %h after rst_n alone, expected FULL", value));
+    apb_rd(A_PTR, value);
+    check(value[15:0] == 16'd32768, $sformatf("PTR %h after rst_n alone, expected a written count of 32,768", value));
+    apb_wr(A_DELAY, 32'd16000);
+    recover("enable with DELAY 16,000 after rst_n alone");
+    read_ptr(written, rp);
+    check(rp >= 24000 && rp < 24000 + 200, $sformatf("RP %0d with WP 40,000 and DELAY 16,000", rp));
+    hold_status(S_RUNNING, 1'b1, 5000.0, "DELAY 16,000 after rst_n alone");
+    read_status(value);
+    check(value[S_FULL] && value[2:0] == 0, $sformatf("STATUS %h while running after rst_n alone", value));
+    expect_run = RUN_ANY;
+    expect_no_error = 1'b0;
+    disable_and_wait("disable");
+
+    step = "rst_tx_n alone after 40,000 symbols";
+    reset_pulse(1'b0, 1'b1, 1'b0);
+    tx_run(TX_CONT, 1'b0, 200);
+    tx_wait_sent(200, "200 symbols");
+    tx_stop();
+    repeat (20) @(posedge clk_smp);
+    read_ptr(written, rp);
+    check(written == 200, $sformatf("written count %0d after rst_tx_n and 200 symbols", written));
+    read_status(value);
+    check(!value[S_FULL] && value[2:0] == 0, $sformatf("STATUS %h after rst_tx_n alone, expected FULL clear", value));
+    apb_wr(A_DELAY, 32'd1000);
+    expect_run = RUN_OFF;
+    apb_wr(A_CTRL, RUN_CTRL);
+    expect_error(S_UNDERFLOW, "UNDERFLOW with DELAY 1,000 over 200 written symbols");
     finish_test();
   endtask
 
@@ -1958,6 +2124,183 @@ module pcc_tb;
     finish_test();
   endtask
 
+  // underflow margin
+
+  // The uplink is held while CTRL loads, so that RP0 = 256 - DELAY is known.
+  task automatic run_margin(input int delay, input real rate = 0.7);
+    logic [31:0] value;
+    realtime limit;
+    bit underflow;
+
+    step = $sformatf("DELAY %0d: setup", delay);
+    full_reset();
+    tx_run(TX_CONT, 1'b1, 256, 0, 256 - delay);
+    tx_wait_sent(256, "history before the enable");
+    tx_stop();
+    repeat (20) @(posedge clk_smp);
+    for (int k = 0; k < case_regs - 1; k++)
+      apb_wr(register_vector[k][43:32], register_vector[k][31:0]);
+    apb_wr(A_DELAY, 32'(delay));
+    vector_start = -1;
+    compared = 0;
+    stopped = 0;
+    buf_err_at = -1;
+    margin_rp0 = 256 - delay;
+    margin_shown = 0;
+    distance_min = delay;
+    margin_mode = 1'b1;
+    vector_armed = delay >= MARGIN;
+
+    step = $sformatf("DELAY %0d: run", delay);
+    if (delay < MARGIN) begin
+      expect_run = RUN_OFF;
+      apb_wr(A_CTRL, register_vector[case_regs - 1][31:0]);
+      tx_run(TX_BURST, 1'b1, case_n - delay, delay);
+      expect_error(S_UNDERFLOW, $sformatf("UNDERFLOW with DELAY %0d", delay), 4000.0);
+      $display("DELAY %0d: UNDERFLOW at the enable", delay);
+    end else begin
+      apb_wr(A_CTRL, register_vector[case_regs - 1][31:0]);
+      burst_rate = rate;
+      tx_run(TX_BURST, 1'b1, case_n - delay, delay);
+      limit = $realtime + 4000.0;
+      while (vector_start < 0 && !status_q[S_BUF_ERR] && $realtime < limit)
+        @(posedge clk_smp);
+      if (vector_start < 0) begin
+        fail($sformatf("DELAY %0d: the canceller never ran, status %h", delay, status_q));
+      end else begin
+        while (smp_count < vector_start + case_s + LAT_RES + 2)
+          @(posedge clk_smp);
+        underflow = buf_err_at >= 0;
+        read_status(value);
+
+        // The read side may not yet see the last complete word, and the bench's RP count may trail the window
+        // by two symbols, so the error is placed within those bounds of the margin.
+        if (underflow) begin
+          check(value[S_BUF_ERR] && value[4:0] == 5'b00001 && !value[S_RUNNING],
+                $sformatf("DELAY %0d: STATUS %h after BUF_ERR, expected UNDERFLOW alone", delay, value));
+          check(distance_min < MARGIN + 10,
+                $sformatf("DELAY %0d: UNDERFLOW, but the uplink stayed %0d symbols ahead of the window", delay, distance_min));
+        end else begin
+          check(!value[S_BUF_ERR] && value[4:0] == 0 && value[S_RUNNING],
+                $sformatf("DELAY %0d: STATUS %h at the end, expected a clean run", delay, value));
+        end
+        check(distance_min > MARGIN - 3,
+              $sformatf("DELAY %0d: the window came within %0d symbols of the uplink without UNDERFLOW", delay, distance_min));
+        check(compared > 0, "no residual was compared");
+        $display("DELAY %0d at %0.1f Msym/s: least distance %0d symbols, %s, %0d residuals compared, %0d with the echo stopped",
+                 delay, 30.0 * rate, distance_min, underflow ? $sformatf("UNDERFLOW at n = %0d", buf_err_at - vector_start) : "no error",
+                 compared, stopped);
+      end
+      apb_wr(A_CTRL, 32'h0);
+    end
+    burst_rate = 0.7;
+    margin_mode = 1'b0;
+    vector_armed = 1'b0;
+    vector_start = -1;
+    expect_run = RUN_ANY;
+    tx_stop();
+  endtask
+
+  task automatic test_margin();
+    int delays [9];
+    begin_test("margin", 1500.0);
+    load_case("frozen_ph4");
+    delays = '{39, 40, 41, 42, 44, 46, 48, 52, 64};
+    foreach (delays[k])
+      run_margin(delays[k]);
+    run_margin(64, 0.6);
+    finish_test();
+  endtask
+
+  // test mode
+
+  task automatic write_words_to(input int last_word);
+    longint count;
+    count = 8 * (last_word + 1) - accepted;
+    if (count > 0) begin
+      tx_run(TX_CONT, 1'b1, count);
+      tx_wait_sent(count, "uplink in test mode");
+      tx_stop();
+    end
+    repeat (20) @(posedge clk_smp);
+  endtask
+
+  task automatic test_scan_mode();
+    logic [31:0] data;
+    logic [31:0] base_word;
+    logic [31:0] pattern;
+    bit err;
+    bit aborted;
+
+    begin_test("testmode", 400.0);
+    full_reset();
+
+    // test mode breaks the clk_sym_out and tx_ready rules, so those checks are off
+    step = "resets in test mode";
+    pulse_armed = 1'b0;
+    tx_armed = 1'b0;
+    reset_assert(1'b1, 1'b1, 1'b1);
+    test_mode = 1'b1;
+    #200;
+    reset_release(1'b1, 1'b1, 1'b1);
+    apb(1'b1, A_DELAY, 32'h0000_1234, data, err, aborted, 1'b1);
+    check(!err && !aborted, $sformatf("DELAY write at the release of presetn in test mode: pslverr %0d, aborted %0d", err, aborted));
+    apb_expect(A_DELAY, 32'h0000_1234, 32'hFFFF_FFFF, "DELAY in test mode");
+    check_shadows("shadows in test mode");
+
+    // write address seen through the bypass
+    step = "write side observed in test mode";
+    pattern = $urandom;
+    for (int k = 0; k < 8 * 260; k++)
+      symbol_vector[k] = 32'(pattern[4 * (k % 8) +: 4]);
+    apb_wr(A_DBG_ADDR, 32'h0);
+    write_words_to(0);
+    apb_rd(A_DBG_DATA, base_word);
+    for (int bit_index = 0; bit_index < 9; bit_index++) begin
+      write_words_to(1 << bit_index);
+      apb_rd(A_DBG_DATA, data);
+      check(data != base_word, $sformatf("DBG_DATA %h in test mode is the same after writes to word 0 and word %0d",
+                                         data, 1 << bit_index));
+    end
+
+    // rst_n with clk_smp held, as a tester applies it
+    // The last sample before the hold is invalid, so only samples that the reset must clear are in flight.
+    step = "rst_n with clk_smp held";
+    smp_mode = SMP_FULL;
+    pass_check_from_now(LAT_RES + 2);
+    repeat (200) @(posedge clk_smp);
+    smp_mode = SMP_IDLE;
+    #(smp_drive + 0.5);
+    smp_hold = 1'b1;
+    #(2.0 * smp_period);
+    reset_pulse(1'b1, 1'b0, 1'b0);
+    expect_psmp = 0;
+    power_track = 1'b1;
+    #(2.0 * smp_period);
+    smp_hold = 1'b0;
+    smp_mode = SMP_RANDOM;
+    repeat (600) @(posedge clk_smp);
+    smp_mode = SMP_IDLE;
+    power_track = 1'b0;
+    repeat (LAT_RES + 30) @(posedge clk_smp);
+    apb_core(1'b0, A_STATUS, 32'h0, data);
+    apb_expect(A_PSMP, 32'(expect_psmp), 32'h00FF_FFFF, "PSMP after rst_n with clk_smp held");
+    apb_expect(A_PRES, 32'(expect_psmp), 32'h00FF_FFFF, "PRES after rst_n with clk_smp held");
+
+    step = "back to functional mode";
+    check_mode = CHECK_NONE;
+    reset_assert(1'b1, 1'b1, 1'b1);
+    test_mode = 1'b0;
+    #200;
+    reset_release(1'b1, 1'b1, 1'b1);
+    repeat (32) @(posedge clk_smp);
+    pulse_armed = 1'b1;
+    tx_armed = 1'b1;
+    apb_core(1'b0, A_STATUS, 32'h0, data);
+    check(data[31:28] == 0 && data[4:0] == 0, $sformatf("STATUS %h after leaving test mode", data));
+    finish_test();
+  endtask
+
   // test list
 
   task automatic run_item(input string item);
@@ -1981,10 +2324,16 @@ module pcc_tb;
       slip = 1'b1;
     end else if (item == "uplink") begin
       test_uplink();
+      test_scan_mode();
     end else if (item == "buffer") begin
       test_buffer();
+      test_margin();
     end else if (item == "resets") begin
       test_resets();
+    end else if (item == "margin") begin
+      test_margin();
+    end else if (item == "testmode") begin
+      test_scan_mode();
     end else begin
       fail($sformatf("unknown test '%s'", item));
     end
