@@ -1,0 +1,260 @@
+=====================================
+Fengcheng-PCC physical implementation
+=====================================
+
+The block ``pcc`` is placed and routed flat on sky130hd, with the eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros of the history buffer in a band
+along the south edge and the logic in an L-shaped region above and west of
+it. The north-east notch, 40% of the core's width and height, is left to the
+demodulator. This document derives the outline, the band, the pins, the power
+grid and the clock insertion budget. The scripts under ``flow/`` implement
+them and ``scripts/check_floorplan.tcl`` holds the placed database to them.
+
+Figures marked (est.) rest on the SRAM's typical-only model or on hand
+calculation.
+
+Outline
+=======
+
+The core width is set by the SRAM band: four macros of 683.1 um, two column
+channels of 80 um and the spine of 120 um give 3012.4 um, rounded up to
+3012.54 um (6549 sites). The height follows from the utilization on the L,
+counted as the flow tools count it: standard cells, taps and SRAMs over the
+core area of the L.
+
+With the notch at 40% of both sides the L holds 1 - 0.4^2 = 0.84 of its
+bounding box. Taps stand in a checkerboard, one 0.46 um site every 28 um of
+row, so they take 1.64% of every row outside the band. For a utilization u,
+cell area A_c, macro area A_m and band area A_b::
+
+    A_L = (A_c + A_m - 0.0164 A_b) / (u - 0.0164)
+    H   = A_L / (0.84 W)
+
+The floorplan script evaluates this from the synthesized netlist at every
+run. The first full synthesis gives:
+
+============================== ==================
+Quantity                       Value
+============================== ==================
+A_c, standard cells            398,715 um2
+A_m, eight SRAMs               2,276,308 um2
+A_b, band                      3.09 mm2
+A_L, core of the L             6,056,909 um2
+core (W x H)                   3012.54 x 2393.60 um
+notch (W x H)                  1205.20 x 957.44 um
+die bounding box               3051.18 x 2431.68 um
+taps                           48,435 (60,602 um2)
+utilization on the L           45.2%
+logic row density              12.7%
+============================== ==================
+
+The core margin is 19.32 um on the sides (42 sites) and 19.04 um at the top
+and bottom (7 rows), so the die's notch corner lies one margin further out
+than the core's. The die is a polygon of six vertices. The kit's rows, tap
+insertion, pin placement and grid generator follow the polygon, with one
+exception: the grid generator leaves out the met1 rail that lies on the
+notch's horizontal edge, so the row below that edge ends at the notch's
+vertical edge (see the run record "Floorplan on a polygon die").
+
+SRAM band
+=========
+
+Bank k is placed in row k / 4, counted from the south, and column k % 4,
+counted from the west. No macro is turned by 90 degrees, because that would
+turn its met4 ring parallel to the met5 straps.
+
+====== =========== ============= =========================================
+Column x (core)    Orientation   Faces the spine or channel 3-4
+====== =========== ============= =========================================
+1      0           R0            read port (east) toward column 2
+2      763.10      R0            read port (east) on the spine
+3      1566.20     MY            read port (west) on the spine, write port
+                                 (east) on channel 3-4
+4      2329.30     MY            read port (west) on channel 3-4
+====== =========== ============= =========================================
+
+Columns 1 and 4 are flush with the core's west and east edges, because rows
+narrower than the tap distance would get no tap. Their outer write-port pins
+on met3 are reached through the 19.32 um die margin.
+
+The rows lie at a pitch of 517.5 um (75 x 6.9 um), which leaves a row channel
+of 100.96 um. Top edges that lie 0.8 um above a multiple of 6.9 um from the
+core origin have routed on sky130hd, and offsets of 2.5 and 3.6 um have
+overflowed, so the rows take an offset of 1.0 um within the allowed 0.8 to
+1.5 um. The bottom row's top edge must then lie at 72 x 6.9 + 1.0 = 497.8 um,
+which puts its lower edge at 81.26 um, the width of the write channel.
+
+=================== ========== ========== ===============
+Row                 Lower edge Top edge   Offset on 6.9 um
+=================== ========== ========== ===============
+bottom (banks 0-3)  81.26      497.80     1.00
+top (banks 4-7)     598.76     1015.30    1.00
+=================== ========== ========== ===============
+
+Each macro has a halo of 10 um in which no row remains. Soft placement
+blockages cover the spine and both column channels over the band's height
+and 20 um beyond each end, so global placement leaves the channels and their
+mouths to the buses while repair buffers may still go there. The row channel
+and the write channel stay open for the bottom row's read multiplexer and the
+clk_tx logic.
+
+Channel track budgets
+=====================
+
+Vertical signals in a channel run on met2 (0.46 um pitch) and met4 (0.92 um
+pitch). The met4 straps take about 2.4 tracks each at a 27.14 um spacing
+between nets. Usable tracks are counted after the global router's layer
+adjustments (met2 0.35, met4 0.1).
+
+============ ======= ======= ========= ======== ==========================
+Channel      Width   met2    met4      Usable   Demand
+============ ======= ======= ========= ======== ==========================
+spine        120 um  260     130 - 10  277      131: top-row write bus
+                                                (51), bottom-row read data
+                                                (32), bottom-row read
+                                                address and enables (13),
+                                                write pointer (13), test
+                                                (19), clocks (3)
+channel 3-4  80 um   174     87 - 7    185      125: APB bus and its
+                                                clock and reset (83),
+                                                port pins of columns 3
+                                                and 4 in both rows (42)
+============ ======= ======= ========= ======== ==========================
+
+The spine is then used to 47% and channel 3-4 to 68% (est.). Global routing
+after placement gives the measured overflow per layer and the congestion
+report.
+
+Pins
+====
+
+Pins are placed by script at a 2.76 um pitch (six met2 tracks), met3 on
+vertical edges and met2 on horizontal ones, each shape inside the die against
+its edge.
+
+=========================== =================================== ===========================
+Edge                        Pins, in order                      Position
+=========================== =================================== ===========================
+west                        smp_valid, smp_i, smp_q             centred at the notch's height
+notch, vertical edge        res_i, res_q, res_valid             centred 120 um above the corner
+notch, horizontal edge      clk_sym_out, status                 from 70 um east of the corner
+south, foot of the spine    scan_in, scan_en, test_mode, rst_n, clk_smp on the spine's centre
+                            clk_smp, clk_tx, rst_tx_n, tx_valid,
+                            tx_sym, tx_ready, scan_out
+south, below channel 3-4    paddr, psel, penable, pwrite,       pclk on the channel's centre
+                            presetn, pclk, pwdata, prdata,
+                            pready, pslverr
+=========================== =================================== ===========================
+
+Supply pins are the met5 straps (VDD, VSS).
+
+Power grid
+==========
+
+============ ====== ======== ========= =====================================
+Layer        Dir    Width    Pitch     Role
+============ ====== ======== ========= =====================================
+met1         H      0.48 um  2.72 um   rails on every row
+met4         V      1.6 um   54.28 um  straps, kept off the macros
+met5         H      1.6 um   54.4 um   straps and supply pins, over the band
+============ ====== ======== ========= =====================================
+
+Each SRAM's own ring (vccd1 and vssd1 on met4 verticals) is joined to every
+met5 strap that crosses it, about seven a net on each of its two verticals.
+At 6 mW (3.75 mA) a macro, fifteen via4 cuts of 0.38 ohm in parallel drop
+about 0.1 mV (est.). The logic draws about 10 mA/mm2 (est.), so a met1 rail
+segment between straps carries under 1 uA and a strap crossing about 30 uA.
+The hand estimate of static drop is under 1 mV against the limit of 3% of
+1.60 V (48 mV). The figure of record is the sign-off drop analysis with the
+workload's activity.
+
+Clock insertion budget
+======================
+
+clk_smp enters at the foot of the spine and runs 1.06 mm up it to the clock
+centre at the spine's top mouth, where the dividers, the test muxes and the
+root of every branch sit. A clkbuf_16 line costs 0.49 to 0.68 ns/mm at ss.
+The budget counts from the pin to the clock pin of the sink, at ss
+(1.60 V, 100 C), against the limit of 3.5 ns:
+
+========================= ================================ ==========
+Segment                   Basis                            Budget
+========================= ================================ ==========
+trunk                     1.06 mm at 0.6 ns/mm             0.65 ns
+divider                   flop clock-to-output, inverter   0.85 ns
+test mux                  mux2_2                           0.37 ns
+branch                    up to 1.5 mm at 0.6 ns/mm        0.90 ns
+leaf                      two buffer levels, local wire    0.40 ns
+total, divided clocks                                      3.17 ns
+========================= ================================ ==========
+
+clk_smp sinks other than the dividers take the same trunk, a matching delay
+of 1.22 ns in place of the divider and the mux, and the same branch and
+leaf, so the three clocks arrive within the 0.5 ns window at the crossing
+flops. The margin of 0.33 ns holds only if the logic of the three clocks
+stays within 1.5 mm of the clock centre. The budget is checked against the
+first trial tree.
+
+Flow
+====
+
+``make synth``, ``make floorplan`` and ``make place`` save
+``build/pcc/synth.v``, ``floorplan.odb`` and ``place.odb``. Each stage
+reruns only when the content of its inputs changes. ``make ci-flow`` runs
+all three and ``make check-floorplan``. Every OpenROAD stage uses six
+threads.
+
+======================= ===================================================
+Stage                   Steps
+======================= ===================================================
+views                   run-time SRAM Liberty without the 0.04 ns input
+                        limit, one copy a corner; LEF with gate areas
+synthesis               Yosys with read_slang, unit modules kept, flops
+                        named after their registers, sky130hd at
+                        ss_100C_1v60, delay-driven mapping at 11.904 ns,
+                        cells per unit in ``reports/cells.txt``
+floorplan               outline from the synthesized area, band, halos,
+                        taps, channel blockages, pins, power grid; stops on
+                        an illegal macro or an unconnected supply
+placement               constraints read (stops on a name that matches
+                        nothing), scan flops, check_setup (stops on an
+                        unconstrained endpoint), timing-driven global
+                        placement, repair_design, detailed placement,
+                        repair_timing at ss and ff with ideal clocks,
+                        global route, reports and picture
+======================= ===================================================
+
+The SRAMs have a typical view only. The flow reads it at both corners, and
+the SDC derates its delays and checks by 10%. Its address and mask inputs are
+held by the design's transition limit of 0.5 ns.
+
+Every flop but the two divider flops is swapped for its scan twin (dfrtp,
+dfxtp and dfstp to sdfrtp, sdfxtp and sdfstp) before placement. The scan
+enable goes to scan_en and each scan input to the flop's own output until the
+chains are stitched after the clock tree.
+
+Floorplan check
+===============
+
+``make check-floorplan`` reads the placed database and the flow's settings
+and fails on any of these:
+
+* fewer or more than eight SRAMs, or not in two rows of four;
+* a macro whose orientation differs from its column's, or whose top edge
+  lies outside 0.8 to 1.5 um above the 6.9 um grid;
+* channel widths or row pitch off their planned values by more than 0.5 um;
+* a utilization on the L below 44% or above 49% (45% at the floorplan, with
+  room for scan and repair);
+* a cell inside an SRAM halo or the notch, an unplaced cell, or fewer than
+  three soft channel blockages;
+* a pin off its edge, or a south pin more than 200 um from the spine or
+  channel 3-4;
+* a plain flop other than the two divider flops;
+* signal routing set above met4, a signal pin or wire above met4, or a
+  supply pin off met5.
+
+Chain order and lockup latches are not judged until the chains are stitched.
+``make check-floorplan-fault`` runs the check on the placed database with each
+fault of ``tests/faults`` applied (an SRAM raised by 2.5 um, an SRAM of
+column 3 turned back to R0) and fails unless the check rejects each one with
+its own message.

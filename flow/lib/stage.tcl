@@ -1,0 +1,48 @@
+namespace eval stage {
+  variable started [clock milliseconds]
+
+  proc read_libraries {views} {
+    define_corners ss ff
+    foreach corner {ss ff} {
+      read_liberty -corner $corner [kit::liberty $corner]
+      # the macro has a typical view only, used at both corners with a derate
+      read_liberty -corner $corner $views/[kit::sram_liberty_name $corner]
+    }
+  }
+
+  proc read_physical {views} {
+    read_lef [kit::tech_lef]
+    read_lef [kit::cell_lef]
+    read_lef $views/[kit::sram_lef_name]
+  }
+
+  proc open {path views} {
+    read_db $path
+    read_libraries $views
+    set_dont_use [kit::dont_use place]
+  }
+
+  proc wire_model {signal_layers clock_layers} {
+    set_wire_rc -signal -layers [layer_list $signal_layers]
+    set_wire_rc -clock -layers [layer_list $clock_layers]
+  }
+
+  # met1-met4 -> {met1 met2 met3 met4}
+  proc layer_list {range} {
+    lassign [split $range -] low high
+    set low [string range $low 3 end]
+    set high [string range $high 3 end]
+    set names {}
+    for {set level $low} {$level <= $high} {incr level} {
+      lappend names met$level
+    }
+    return $names
+  }
+
+  proc save {path} {
+    variable started
+    write_db $path
+    set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
+    puts [format "stage saved %s after %.0f s" $path $seconds]
+  }
+}

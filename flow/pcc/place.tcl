@@ -1,0 +1,59 @@
+source flow/pcc/setup.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+
+stage::open $build/floorplan.odb $views
+set reports $build/reports
+file mkdir $reports
+
+# parasitics and layers
+stage::wire_model $signal_layers $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# constraints, ideal clocks
+checks::read_constraints $sdc $reports/sdc_read.txt
+
+# scan flops
+scan::swap_flops scan_en
+checks::constrained $reports/check_setup.txt
+
+# conb_1 beside some cells breaks a poly spacing rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+reports::timing $reports/timing_global_place.txt
+
+# electrical repair and legal placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+
+# setup repair at both corners, clocks still ideal
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
+detailed_placement
+check_placement -verbose
+checks::macros {R0 MY}
+
+# scan twins and repair cells join the supply nets
+# The connection rules of the floorplan stage are not kept in the database.
+add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+global_connect
+checks::supplies {VDD VSS}
+
+# legal placement, kept apart for debugging the reports
+write_db $build/place_legal.odb
+
+# global route for congestion
+tee -file $reports/global_route.txt "global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt"
+estimate_parasitics -global_routing
+
+reports::timing $reports/timing.txt
+reports::utilization $reports/utilization.txt
+stage::save $build/place.odb
+write_def $build/place.def
