@@ -104,9 +104,11 @@ set core_clocks [get_clocks {clk_smp clk_half clk_sym}]
 set_max_delay 11.9 -ignore_clock_latency -from [get_clocks clk_tx] -to [concat $core_clocks [get_clocks pclk]]
 set_false_path -hold -from [get_clocks clk_tx] -to [concat $core_clocks [get_clocks pclk]]
 
+# apb to the core and to the uplink side
 set_max_delay 11.9 -ignore_clock_latency -from [get_clocks pclk] -to [concat $core_clocks [get_clocks clk_tx]]
 set_false_path -hold -from [get_clocks pclk] -to [concat $core_clocks [get_clocks clk_tx]]
 
+# core status and debug words to the apb and uplink sides
 set_max_delay 11.9 -ignore_clock_latency -from $core_clocks -to [get_clocks {clk_tx pclk}]
 set_false_path -hold -from $core_clocks -to [get_clocks {clk_tx pclk}]
 
@@ -124,7 +126,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # The run-time view drops the 0.04 ns limit of the macro's address and mask

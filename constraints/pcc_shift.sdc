@@ -84,7 +84,6 @@ set_timing_derate -late 1.05 -net_delay
 set sram_cells [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
-set_timing_derate -early 0.90 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # The run-time view drops the 0.04 ns limit of the macro's address and mask
