@@ -14,7 +14,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault ci-flow clean-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault ci-flow ci clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -79,3 +79,13 @@ check-floorplan-fault: $(BUILD)/place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# checks of every landing: vectors, model, function, flow through global
+# placement, early sign-off on the placed database, floorplan faults
+ci:
+	python3 scripts/gen_vectors.py --check
+	python3 -m pytest -q tests
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	$(MAKE) ci-flow
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
+	$(MAKE) check-floorplan-fault
