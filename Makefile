@@ -14,7 +14,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault ci-flow ci clean-flow FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -89,3 +89,9 @@ ci:
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
 	$(MAKE) check-floorplan-fault
+
+# unit map of the placed database, for the documents
+picture: $(BUILD)/place.odb
+	DB=$(BUILD)/place.odb OUT=$(BUILD)/reports/place_units.txt $(OPENROAD) -log $(BUILD)/logs/picture.log flow/picture_dump.tcl
+	klayout -zz -rd defname=$(BUILD)/place.def -rd insts=$(BUILD)/reports/place_units.txt \
+	  -rd image=$(BUILD)/reports/place_units.png -r flow/picture_units.py
