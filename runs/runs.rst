@@ -71,3 +71,13 @@ before the clock tree. Area is the standard-cell area.
      - not routed
      - 542,817
      - place_first
+   * - place 4 (row channel held to 40%)
+     - detailed placement (failed, DPL-0036)
+     - 42,977
+     - -0.19 (clk_smp, global place)
+     - -0.92
+     - not judged
+     -
+     -
+     -
+     - place_row_channel
