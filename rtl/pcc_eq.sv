@@ -54,10 +54,10 @@ module pcc_eq (
   logic signed [25:0]       weight_sum_re [TAPS];
   logic signed [25:0]       weight_sum_im [TAPS];
 
-  logic signed [27:0]       wr_yi       [TAPS];
-  logic signed [27:0]       wi_yq       [TAPS];
-  logic signed [27:0]       wr_yq       [TAPS];
-  logic signed [27:0]       wi_yi       [TAPS];
+  logic [1:0][31:0]         tap_re_next [TAPS];
+  logic [1:0][31:0]         tap_im_next [TAPS];
+  logic [1:0][SUM_W-1:0]    tap_re      [TAPS];
+  logic [1:0][SUM_W-1:0]    tap_im      [TAPS];
   logic signed [SUM_W-1:0]  sum_re;
   logic signed [SUM_W-1:0]  sum_im;
   logic signed [ECHO_W-1:0] echo_sum_re;
@@ -69,21 +69,23 @@ module pcc_eq (
   logic signed [11:0]       error_i     [ERROR_STAGES];
   logic signed [11:0]       error_q     [ERROR_STAGES];
   logic                     error_valid [ERROR_STAGES];
-  logic signed [23:0]       ri_yi       [TAPS];
-  logic signed [23:0]       rq_yq       [TAPS];
-  logic signed [23:0]       rq_yi       [TAPS];
-  logic signed [23:0]       ri_yq       [TAPS];
+  logic [1:0][31:0]         gradient_re_next [TAPS];
+  logic [1:0][31:0]         gradient_im_next [TAPS];
+  logic [1:0][24:0]         gradient_re [TAPS];
+  logic [1:0][24:0]         gradient_im [TAPS];
+  logic signed [24:0]       step_re     [TAPS];
+  logic signed [24:0]       step_im     [TAPS];
   logic signed [24:0]       delta_re    [TAPS];
   logic signed [24:0]       delta_im    [TAPS];
   logic                     update      [LMS_DELAY];
 
-  logic signed [23:0]       res_square_i;
-  logic signed [23:0]       res_square_q;
+  logic [1:0][31:0]         res_square_next;
+  logic [1:0][23:0]         res_square;
   logic                     res_square_valid;
   logic        [23:0]       res_power;
   logic                     res_power_valid;
-  logic signed [19:0]       smp_square_i;
-  logic signed [19:0]       smp_square_q;
+  logic [1:0][31:0]         smp_square_next;
+  logic [1:0][23:0]         smp_square;
   logic                     smp_square_valid;
   logic        [23:0]       smp_power;
   logic                     smp_power_valid;
@@ -108,11 +110,89 @@ module pcc_eq (
     end
   endfunction
 
-  // leaky average, exact floor of (power - average) / 256
+  // one level of 3:2 compression, row 0 sum and row 1 carry
+  function automatic logic [1:0][31:0] compress(
+    input logic [31:0] a,
+    input logic [31:0] b,
+    input logic [31:0] c
+  );
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // radix-4 Booth rows of one product
+  // Row 6 holds the +1 of every negative digit. With subtract set, every
+  // digit changes sign, so the rows add up to minus the product. Rows are
+  // sign-extended to 32 bits, so any lower slice of their sum stays exact
+  // modulo its own width.
+  function automatic logic [6:0][31:0] booth_rows(
+    input logic signed [15:0] multiplicand,
+    input logic signed [11:0] multiplier,
+    input logic               subtract
+  );
+    logic [31:0] single;
+    logic [31:0] double;
+    logic [12:0] window;
+    logic        negative;
+    single = 32'(multiplicand);
+    double = single << 1;
+    window = {multiplier, 1'b0};
+    booth_rows[6] = '0;
+    for (int i = 0; i < 6; i++) begin
+      case (window[2*i +: 3])
+        3'b001, 3'b010, 3'b101, 3'b110: booth_rows[i] = single;
+        3'b011, 3'b100: booth_rows[i] = double;
+        default: booth_rows[i] = '0;
+      endcase
+      negative = window[2*i+2] ^ subtract;
+      if (negative) begin
+        booth_rows[i] = ~booth_rows[i];
+      end
+      booth_rows[i] = booth_rows[i] << (2 * i);
+      booth_rows[6][2*i] = negative;
+    end
+  endfunction
+
+  // a * b + c * d, or a * b - c * d, in carry-save form
+  // The pair adds up to the result modulo 2^32, so the stage that takes it
+  // needs one carry-propagate add and no sign correction.
+  function automatic logic [1:0][31:0] product_pair(
+    input logic signed [15:0] a,
+    input logic signed [11:0] b,
+    input logic signed [15:0] c,
+    input logic signed [11:0] d,
+    input logic               subtract
+  );
+    logic [6:0][31:0] first;
+    logic [6:0][31:0] second;
+    logic [1:0][31:0] level1 [4];
+    logic [1:0][31:0] level2 [3];
+    logic [1:0][31:0] level3 [2];
+    logic [1:0][31:0] level4;
+    logic [1:0][31:0] level5;
+    first = booth_rows(a, b, 1'b0);
+    second = booth_rows(c, d, subtract);
+
+    // 3:2 tree, fourteen rows to two
+    level1[0] = compress(first[0], first[1], first[2]);
+    level1[1] = compress(first[3], first[4], first[5]);
+    level1[2] = compress(second[0], second[1], second[2]);
+    level1[3] = compress(second[3], second[4], second[5]);
+    level2[0] = compress(level1[0][0], level1[0][1], level1[1][0]);
+    level2[1] = compress(level1[1][1], level1[2][0], level1[2][1]);
+    level2[2] = compress(level1[3][0], level1[3][1], first[6]);
+    level3[0] = compress(level2[0][0], level2[0][1], level2[1][0]);
+    level3[1] = compress(level2[1][1], level2[2][0], level2[2][1]);
+    level4 = compress(level3[0][0], level3[0][1], level3[1][0]);
+    level5 = compress(level4[0], level4[1], level3[1][1]);
+    product_pair = compress(level5[0], level5[1], second[6]);
+  endfunction
+
+  // leaky average, average + floor((power - average) / 256)
+  // It is formed as floor((power + 255 average) / 256), one add and not two in
+  // series, which is the same value and never negative.
   function automatic logic [23:0] leak(input logic [23:0] average, input logic [23:0] power);
-    logic signed [24:0] difference;
-    difference = 25'(power) - 25'(average);
-    leak = average + 24'(difference >>> 8);
+    leak = 24'((32'(power) + {average, 8'd0} - 32'(average)) >> 8);
   endfunction
 
   // sample input registers
@@ -183,13 +263,23 @@ module pcc_eq (
     end
   end
 
-  // echo products
+  // tap products, held in carry-save form
+  // A whole 16 x 12 product with its carry-propagate add misses the clk_smp
+  // period at ss. Each tap's pair of products is therefore reduced only to a
+  // sum and a carry row, and the echo sum does the one carry-propagate add.
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      tap_re_next[t] = product_pair(w_re[t], tap_y_i[t], w_im[t], tap_y_q[t], 1'b1);
+      tap_im_next[t] = product_pair(w_re[t], tap_y_q[t], w_im[t], tap_y_i[t], 1'b0);
+    end
+  end
+
   always_ff @(posedge clk_smp) begin
     for (int t = 0; t < TAPS; t++) begin
-      wr_yi[t] <= 28'(w_re[t]) * 28'(tap_y_i[t]);
-      wi_yq[t] <= 28'(w_im[t]) * 28'(tap_y_q[t]);
-      wr_yq[t] <= 28'(w_re[t]) * 28'(tap_y_q[t]);
-      wi_yi[t] <= 28'(w_im[t]) * 28'(tap_y_i[t]);
+      for (int k = 0; k < 2; k++) begin
+        tap_re[t][k] <= tap_re_next[t][k][SUM_W-1:0];
+        tap_im[t][k] <= tap_im_next[t][k][SUM_W-1:0];
+      end
     end
   end
 
@@ -198,8 +288,8 @@ module pcc_eq (
     sum_re = SUM_W'(8192);
     sum_im = SUM_W'(8192);
     for (int t = 0; t < TAPS; t++) begin
-      sum_re = sum_re + SUM_W'(wr_yi[t]) - SUM_W'(wi_yq[t]);
-      sum_im = sum_im + SUM_W'(wr_yq[t]) + SUM_W'(wi_yi[t]);
+      sum_re = sum_re + tap_re[t][0] + tap_re[t][1];
+      sum_im = sum_im + tap_im[t][0] + tap_im[t][1];
     end
   end
 
@@ -284,21 +374,35 @@ module pcc_eq (
     end
   end
 
-  // lms products
+  // lms products, in carry-save form
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      gradient_re_next[t] = product_pair(16'(error_i[ERROR_STAGES-1]), lms_y_i[t], 16'(error_q[ERROR_STAGES-1]), lms_y_q[t], 1'b0);
+      gradient_im_next[t] = product_pair(16'(error_q[ERROR_STAGES-1]), lms_y_i[t], 16'(error_i[ERROR_STAGES-1]), lms_y_q[t], 1'b1);
+    end
+  end
+
   always_ff @(posedge clk_smp) begin
     for (int t = 0; t < TAPS; t++) begin
-      ri_yi[t] <= 24'(error_i[ERROR_STAGES-1]) * 24'(lms_y_i[t]);
-      rq_yq[t] <= 24'(error_q[ERROR_STAGES-1]) * 24'(lms_y_q[t]);
-      rq_yi[t] <= 24'(error_q[ERROR_STAGES-1]) * 24'(lms_y_i[t]);
-      ri_yq[t] <= 24'(error_i[ERROR_STAGES-1]) * 24'(lms_y_q[t]);
+      for (int k = 0; k < 2; k++) begin
+        gradient_re[t][k] <= gradient_re_next[t][k][24:0];
+        gradient_im[t][k] <= gradient_im_next[t][k][24:0];
+      end
     end
   end
 
   // lms step
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      step_re[t] = gradient_re[t][0] + gradient_re[t][1];
+      step_im[t] = gradient_im[t][0] + gradient_im[t][1];
+    end
+  end
+
   always_ff @(posedge clk_smp) begin
     for (int t = 0; t < TAPS; t++) begin
-      delta_re[t] <= (25'(ri_yi[t]) + 25'(rq_yq[t])) >>> cfg_mu;
-      delta_im[t] <= (25'(rq_yi[t]) - 25'(ri_yq[t])) >>> cfg_mu;
+      delta_re[t] <= step_re[t] >>> cfg_mu;
+      delta_im[t] <= step_im[t] >>> cfg_mu;
     end
   end
 
@@ -334,10 +438,13 @@ module pcc_eq (
   end
 
   // residual power
+  assign res_square_next = product_pair(16'(error_i[ERROR_STAGES-1]), error_i[ERROR_STAGES-1], 16'(error_q[ERROR_STAGES-1]), error_q[ERROR_STAGES-1], 1'b0);
+
   always_ff @(posedge clk_smp) begin
-    res_square_i <= 24'(error_i[ERROR_STAGES-1]) * 24'(error_i[ERROR_STAGES-1]);
-    res_square_q <= 24'(error_q[ERROR_STAGES-1]) * 24'(error_q[ERROR_STAGES-1]);
-    res_power <= res_square_i + res_square_q;
+    for (int k = 0; k < 2; k++) begin
+      res_square[k] <= res_square_next[k][23:0];
+    end
+    res_power <= res_square[0] + res_square[1];
   end
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
@@ -355,10 +462,13 @@ module pcc_eq (
   end
 
   // sample power
+  assign smp_square_next = product_pair(16'(sample_i[0]), 12'(sample_i[0]), 16'(sample_q[0]), 12'(sample_q[0]), 1'b0);
+
   always_ff @(posedge clk_smp) begin
-    smp_square_i <= 20'(sample_i[0]) * 20'(sample_i[0]);
-    smp_square_q <= 20'(sample_q[0]) * 20'(sample_q[0]);
-    smp_power <= 24'(smp_square_i) + 24'(smp_square_q);
+    for (int k = 0; k < 2; k++) begin
+      smp_square[k] <= smp_square_next[k][23:0];
+    end
+    smp_power <= smp_square[0] + smp_square[1];
   end
 
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
