@@ -124,6 +124,14 @@ foreach {left width} [list \
     [expr {$margin_x + $left + $width}] $band_top] -soft
 }
 
+# row channel
+# A soft blockage keeps global placement out of the channel between the
+# rows, which carries the bottom row's read data and the top row's buses.
+# Without it the placer spread interpolator logic along the channel and its
+# nets crossed the macros.
+create_blockage -region [list $margin_x [expr {$margin_y + [lindex $row_y 0] + $sram_height}] \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + [lindex $row_y 1]}]] -soft
+
 # pins
 source flow/lib/pins.tcl
 set spine_x [expr {$margin_x + [lindex $column_x 1] + $sram_width + $spine_width / 2}]
