@@ -4,8 +4,8 @@ create_clock -name clk_tx -period 33.333 [get_ports clk_tx]
 create_clock -name pclk -period 25.000 [get_ports pclk]
 
 # divided clocks
-set half_mux [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_2" *u_half_mux/u_cell]
-set sym_mux [get_cells -filter "ref_name == sky130_fd_sc_hd__mux2_2" *u_sym_mux/u_cell]
+set half_mux [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" *u_half_mux/u_cell]
+set sym_mux [get_cells -filter "ref_name =~ sky130_fd_sc_hd__mux2_*" *u_sym_mux/u_cell]
 set half_root [get_pins -of_objects $half_mux -filter "direction == output"]
 set sym_root [get_pins -of_objects $sym_mux -filter "direction == output"]
 
@@ -83,14 +83,9 @@ set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # Each reset is asserted asynchronously and released through a synchronizer
-# in every domain. Its pin gets the default budget on the domain that it
-# clears, a bound on the delay to the synchronizers, and no hold check.
-set_input_delay {*}[at_mean_arrival clk_smp] -max [expr {0.30 * 11.904}] [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival clk_tx] -max [expr {0.30 * 33.333}] [get_ports rst_tx_n]
-set_input_delay {*}[at_mean_arrival clk_tx] -min 0.0 [get_ports rst_tx_n]
-set_input_delay {*}[at_mean_arrival pclk] -max [expr {0.30 * 25.0}] [get_ports presetn]
-set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports presetn]
+# in every domain that it clears, so its pin has no clock and no input delay.
+# The delay from the pin to the synchronizers is bounded and its hold check
+# cut.
 set reset_ports [get_ports {rst_n rst_tx_n presetn}]
 set_max_delay 11.9 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports

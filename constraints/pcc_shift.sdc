@@ -35,7 +35,7 @@ source /opt/signoff/sdc.tcl
 set budget [expr {0.30 * 40.0}]
 
 # adc samples, residual, scan ports
-set smp_inputs [get_ports {smp_i[*] smp_q[*] smp_valid scan_in[*] rst_n}]
+set smp_inputs [get_ports {smp_i[*] smp_q[*] smp_valid scan_in[*]}]
 set_input_delay {*}[at_mean_arrival clk_smp] -max $budget $smp_inputs
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0.0 $smp_inputs
 set smp_outputs [get_ports {res_i[*] res_q[*] res_valid scan_out[*]}]
@@ -49,14 +49,14 @@ set_output_delay {*}[at_mean_arrival clk_smp] -max $budget [get_ports clk_sym_ou
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0.0 [get_ports clk_sym_out]
 
 # uplink
-set tx_inputs [get_ports {tx_sym[*] tx_valid rst_tx_n}]
+set tx_inputs [get_ports {tx_sym[*] tx_valid}]
 set_input_delay {*}[at_mean_arrival clk_tx] -max $budget $tx_inputs
 set_input_delay {*}[at_mean_arrival clk_tx] -min 0.0 $tx_inputs
 set_output_delay {*}[at_mean_arrival clk_tx] -max $budget [get_ports tx_ready]
 set_output_delay {*}[at_mean_arrival clk_tx] -min 0.0 [get_ports tx_ready]
 
 # apb
-set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*] presetn}]
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
 set_input_delay {*}[at_mean_arrival pclk] -max $budget $apb_inputs
 set_input_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_inputs
@@ -65,7 +65,8 @@ set_output_delay {*}[at_mean_arrival pclk] -min 0.0 $apb_outputs
 
 # asynchronous resets
 # The reset pins reach the flops directly in this mode and stay inactive
-# while the chains shift. They keep the functional bound and no hold check.
+# while the chains shift. They have no input delay, keep the functional
+# bound and have no hold check.
 set reset_ports [get_ports {rst_n rst_tx_n presetn}]
 set_max_delay 11.9 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
