@@ -9,12 +9,21 @@ YOSYS := yosys -q
 SYNTH_TCL := flow/synth.tcl flow/lib/kit.tcl flow/lib/cells.tcl
 FLOORPLAN_TCL := flow/pcc/setup.tcl flow/pcc/floorplan.tcl flow/pcc/pdn.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/pins.tcl
 PLACE_TCL := flow/pcc/setup.tcl flow/pcc/place.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/picture.py
+COMMON_TCL := flow/pcc/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
+CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
+HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
+ROUTE_TCL := $(COMMON_TCL) flow/pcc/route.tcl
+FINISH_TCL := $(COMMON_TCL) flow/pcc/finish.tcl
+SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
+LEF_FILES := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 
 export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
+.PHONY: synth floorplan place scan clock route final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
+.PHONY: signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -60,6 +69,51 @@ $(BUILD)/place.odb: $(BUILD)/digest/place
 	  -rd lefs=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef,$(abspath $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef) \
 	  -rd image=$(abspath $(BUILD)/reports/place.png) -r flow/picture.py
 
+scan: $(BUILD)/scan.odb
+clock: $(BUILD)/clock.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/digest/scan: FORCE | $(BUILD)/place.odb
+	$(call digest,$(SCAN_TCL) constraints/$(TOP)_func.sdc $(BUILD)/place.odb)
+
+$(BUILD)/scan.odb: $(BUILD)/digest/scan
+	/usr/bin/time -f 'scan %e s' -o $(BUILD)/logs/scan.time $(OPENROAD) -log $(BUILD)/logs/scan.log flow/pcc/scan.tcl
+
+$(BUILD)/digest/clock: FORCE | $(BUILD)/scan.odb
+	$(call digest,$(CLOCK_TCL) constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(BUILD)/scan.odb)
+
+$(BUILD)/cts.odb: $(BUILD)/digest/clock
+	/usr/bin/time -f 'clock %e s' -o $(BUILD)/logs/clock.time $(OPENROAD) -log $(BUILD)/logs/clock.log flow/pcc/clock.tcl
+
+# hold repair, one corner a session
+$(BUILD)/digest/hold: FORCE | $(BUILD)/cts.odb
+	$(call digest,$(HOLD_TCL) constraints/$(TOP)_func.sdc $(BUILD)/cts.odb)
+
+$(BUILD)/clock.odb: $(BUILD)/digest/hold
+	CORNER=ff /usr/bin/time -f 'hold ff %e s' -o $(BUILD)/logs/hold_ff.time $(OPENROAD) -log $(BUILD)/logs/hold_ff.log flow/pcc/hold.tcl
+	CORNER=ss /usr/bin/time -f 'hold ss %e s' -o $(BUILD)/logs/hold_ss.time $(OPENROAD) -log $(BUILD)/logs/hold_ss.log flow/pcc/hold.tcl
+
+$(BUILD)/digest/route: FORCE | $(BUILD)/clock.odb
+	$(call digest,$(ROUTE_TCL) constraints/$(TOP)_func.sdc $(BUILD)/clock.odb)
+
+$(BUILD)/route.odb: $(BUILD)/digest/route
+	/usr/bin/time -f 'route %e s' -o $(BUILD)/logs/route.time $(OPENROAD) -log $(BUILD)/logs/route.log flow/pcc/route.tcl
+
+$(BUILD)/digest/final: FORCE | $(BUILD)/route.odb
+	$(call digest,$(FINISH_TCL) $(BUILD)/route.odb)
+
+$(BUILD)/final.odb: $(BUILD)/digest/final
+	/usr/bin/time -f 'final %e s' -o $(BUILD)/logs/final.time $(OPENROAD) -log $(BUILD)/logs/final.log flow/pcc/finish.tcl
+
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
+	klayout -zz -rd design=$(abspath $(BUILD)/final.def) \
+	  -rd lefs=$(LEF_FILES),$(abspath $(BUILD)/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef) \
+	  -rd gds=$(SKY130_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds,$(SKY130_REF)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	  -rd map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map -rd top=$(TOP) \
+	  -rd out=$(abspath $@) -r flow/gds.py > $(BUILD)/logs/gds.log 2>&1 || { tail $(BUILD)/logs/gds.log; exit 1; }
+
 check-floorplan: $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
@@ -95,3 +149,55 @@ picture: $(BUILD)/place.odb
 	DB=$(BUILD)/place.odb OUT=$(BUILD)/reports/place_units.txt $(OPENROAD) -log $(BUILD)/logs/picture.log flow/picture_dump.tcl
 	klayout -zz -rd defname=$(BUILD)/place.def -rd insts=$(BUILD)/reports/place_units.txt \
 	  -rd image=$(BUILD)/reports/place_units.png -r flow/picture_units.py
+
+# own checks of the targets that the sign-off command does not measure
+CHECKS := $(BUILD)/checks
+OWN_OPENROAD := openroad -no_init -threads 4 -exit
+
+clock-figures: $(BUILD)/final.odb
+	@status=0; for mode in func shift; do for corner in ss ff; do \
+	  DATABASE=$(BUILD)/final.odb MODE=$$mode CORNER=$$corner OUT=$(CHECKS) \
+	  $(OWN_OPENROAD) -log $(BUILD)/logs/clock_figures_$${mode}_$$corner.log scripts/clock_figures.tcl || status=1; \
+	done; done; exit $$status
+
+check-utilization: $(BUILD)/final.odb
+	DATABASE=$(BUILD)/final.odb FLOW_REPORT= OUT=$(CHECKS) $(OWN_OPENROAD) -log $(BUILD)/logs/check_utilization.log scripts/check_utilization.tcl
+
+loop-latency:
+	OUT=$(CHECKS)/loop_latency python3 scripts/loop_latency.py
+
+scan-shift: $(BUILD)/final.odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --out $(CHECKS)/scan
+
+four-state:
+	python3 scripts/four_state.py --out $(CHECKS)/four_state
+
+# every own check on the final database; all run, and any miss fails
+own-checks: $(BUILD)/final.odb
+	@status=0; for check in clock-figures check-utilization loop-latency scan-shift four-state; do \
+	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
+	done; exit $$status
+
+# Each fault must make its check fail with its own message.
+define expect_failure
+	@expected=$$(sed -n 's/^# expect: //p' $(1)); \
+	log=$(BUILD)/logs/fault_$$(basename $(1)).log; \
+	if $(2) > $$log 2>&1; then echo "$(1): the check passed a bad input"; exit 1; fi; \
+	if ! grep -q -- "$$expected" $$log; then echo "$(1): the check failed without '$$expected'"; exit 1; fi; \
+	echo "$(1): rejected ($$expected)"
+endef
+
+own-check-faults: $(BUILD)/place.odb $(BUILD)/scan.odb
+	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/place.odb MODE=func CORNER=ss OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
+	$(call expect_failure,tests/faults/utilization/grown_logic.tcl,DATABASE=$(BUILD)/place.odb OUT=$(CHECKS)/fault FAULT=tests/faults/utilization/grown_logic.tcl $(OWN_OPENROAD) scripts/check_utilization.tcl)
+	$(call expect_failure,tests/faults/loop_latency/late_step.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/loop_latency/late_step.patch python3 scripts/loop_latency.py)
+	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(CHECKS)/fault_scan_cut)
+	$(call expect_failure,tests/faults/scan_shift/enable_stuck.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/enable_stuck.py --out $(CHECKS)/fault_scan_enable)
+	$(call expect_failure,tests/faults/four_state/pslverr_no_reset.patch,python3 scripts/four_state.py --fault tests/faults/four_state/pslverr_no_reset.patch --out $(CHECKS)/fault_four_state)
+
+# the whole sign-off: every stage to GDS, the command, then the own checks
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -195,14 +195,80 @@ flops. The margin of 0.33 ns holds only if the logic of the three clocks
 stays within 1.5 mm of the clock centre. The budget is checked against the
 first trial tree.
 
+Scan chains
+===========
+
+Every flop but the two divider flops is swapped for its scan twin (dfrtp,
+dfxtp and dfstp to sdfrtp, sdfxtp and sdfstp) before placement, with its
+scan enable on scan_en. The scan stage stitches the chains on the placed
+database. The flops are sorted by the clock that reaches them (pclk, clk_tx,
+clk_sym, clk_half, clk_smp, with gated branches counted under their parent),
+each clock's flops in serpentine order over strips of 40 um, and the list is
+cut into eight chains of 596 or 597 flops. A chain then changes clock at most
+once, and the four changes each get a lockup latch (dlxtn_1) whose gate is
+the launching flop's clock, so the latch is open while that clock is low. A
+chain that would end on the first stage of a synchronizer ends on another of
+its flops instead. Each scan input enters through a buffer beside its pin,
+each scan output leaves from the last flop through the port buffer, and
+scan_en and test_mode get buffers of their own, since the resizer skips ports
+held by case analysis. ``build/pcc/reports/scan_chains.txt`` lists each chain.
+
+Clock trees
+===========
+
+The clock stage builds the structure of the clock plan by script before the
+tree builder runs:
+
+* A clkbuf_16 trunk runs up the spine from the clk_smp pin, one stage every
+  600 um. The last trunk stage drives the wire into the clock centre at the
+  spine's top mouth, which is the early tap.
+* The early tap clocks the two divider flops, their reset synchronizer and
+  the clk_smp leg of each test mux. These cells are placed at the centre. The
+  divider flops, the inverters behind them and the muxes take strong cells of
+  the same function (dfxtp_4, clkinv_4, mux2_8), since they drive clock roots.
+* A clkbuf_16 at the centre is the root of the clk_smp branch, which takes
+  every other clk_smp sink.
+* The tree builder then builds trees below the branch root, the two test mux
+  outputs, the clk_tx and pclk pins and the clock gate's output, and nothing
+  above them.
+* Small clock buffers ahead of the branch root bring the mean clk_smp arrival
+  at ss to within 0.1 ns of the mean of clk_half and clk_sym.
+* Delay cells on each test mux's clk_smp leg match the divider's
+  clock-to-output, so that with test_mode high each divided tree starts within
+  0.15 ns of its functional arrival (R8).
+* The SRAM clock pins stay out of the tree build, which would give the
+  macros a tree of their own over a millimetre long. Afterwards each pin gets
+  a clkbuf_16 beside it, fed from the nearest leaf buffer of its clock, or for
+  a pin over 400 um from every leaf from the first two levels of the tree
+  through clkbuf_16 repeaters every 400 um.
+* clk_sym_out leaves from the clk_sym leaf buffer nearest its pin through the
+  clkbuf_4 of the clock unit, placed beside the pin.
+
+Setup is then repaired at ss with propagated clocks, after the SDC is read
+again so that the port budgets follow the tree. With both corners in one
+session the timer gave a divided clock the other corner's latency up to its
+divider, which showed hold misses of up to 2.9 ns at ff that do not exist,
+so hold is repaired one corner a session: ff first, then ss on its result.
+
+Routing
+=======
+
+Global routing uses the layer adjustments of the placement stage and at most
+20 congestion iterations. Antennas are repaired with a ratio margin of 30%.
+The SRAM view carries a gate area of 0.06 um2 on each input, so that nets
+that end on the macros are repaired too. Detailed routing runs on met1 to met4.
+The finish stage adds fill cells and writes the final database, the DEF and
+the netlists, and ``flow/gds.py`` streams the GDS from the DEF with the kit's
+layer map and the cells' and SRAM's drawn layouts.
+
 Flow
 ====
 
-``make synth``, ``make floorplan`` and ``make place`` save
-``build/pcc/synth.v``, ``floorplan.odb`` and ``place.odb``. Each stage
-reruns only when the content of its inputs changes. ``make ci-flow`` runs
-all three and ``make check-floorplan``. Every OpenROAD stage uses six
-threads.
+Each stage of the Makefile saves its database under ``build/pcc`` and reruns
+only when the content of its inputs changes. ``make ci-flow`` runs the
+stages through placement and ``make check-floorplan``, ``make signoff``
+every stage to the GDS, the sign-off command and the own checks. OpenROAD
+stages use six threads unless ``THREADS`` says otherwise.
 
 ======================= ===================================================
 Stage                   Steps
@@ -222,16 +288,17 @@ placement               constraints read (stops on a name that matches
                         placement, repair_design, detailed placement,
                         repair_timing at ss and ff with ideal clocks,
                         global route, reports and picture
+scan                    chains stitched, lockup latches, port buffers
+clock                   trunk, early tap, branch, trees, balance, test
+                        legs, SRAM clock feeds, setup repair at ss
+hold                    hold repair at ff, then at ss
+route                   global route, antenna repair, detailed route
+final                   fill, final database, DEF and netlists; GDS
 ======================= ===================================================
 
 The SRAMs have a typical view only. The flow reads it at both corners, and
 the SDC derates its delays and checks by 10%. Its address and mask inputs are
 held by the design's transition limit of 0.5 ns.
-
-Every flop but the two divider flops is swapped for its scan twin (dfrtp,
-dfxtp and dfstp to sdfrtp, sdfxtp and sdfstp) before placement. The scan
-enable goes to scan_en and each scan input to the flop's own output until the
-chains are stitched after the clock tree.
 
 Floorplan check
 ===============

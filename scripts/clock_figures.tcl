@@ -163,9 +163,23 @@ if {[llength $dividers] != 2} {
   fail "expected two divider flops behind the test muxes, found [llength $dividers]: $dividers"
 }
 
+# early tap
+# The dividers' reset synchronizer shares their clock net at the clock
+# centre, so it is set apart with them.
+foreach pin $dividers {
+  foreach load [get_pins -of_objects [get_nets -of_objects [dict get $sink_pins $pin]] -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[dict exists $sink_pins $name] && $name ni $dividers} {
+      lappend dividers $name
+    }
+  }
+}
+
 # arrival of the active clock edge, from the clock's source edge
+# The rising clock edge is measured at every sink. It closes a lockup latch
+# and launches or captures every flop and SRAM port.
 proc arrival {pin} {
-  set active [expr {[string match *_N [get_property $pin lib_pin_name]] ? "fall" : "rise"}]
+  set active rise
   set vertex [lindex [$pin vertices] 0]
   set latest ""
   set paths [$vertex path_iterator $active max]
@@ -298,7 +312,7 @@ dict for {clock root} $roots {
   }
 }
 puts $handle ""
-puts $handle "Divider flops, the source registers of clk_half and clk_sym:"
+puts $handle "Early tap: the divider flops, source registers of clk_half and clk_sym, and their reset synchronizer:"
 foreach pin $dividers {
   set value [expr {[dict exists $arrivals $pin] ? [format %.3f [dict get $arrivals $pin]] : "-"}]
   puts $handle [format "  %-50s %10s ns" $pin $value]

@@ -1,10 +1,14 @@
 include = "signoff/pcc.limits.toml"
 design = "design.json"
 
+# the database judged; an earlier stage can stand in while the flow is worked on
+[vars]
+stage = "final"
+
 [files]
 synth = "build/pcc/synth.v"
-odb = "build/pcc/final.odb"
-gds = "build/pcc/final.gds"
+odb = "build/pcc/$stage.odb"
+gds = "build/pcc/$stage.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -22,3 +26,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# lockup latches of the scan stage
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch joins two scan flops of different clocks in one chain, open while the launching clock is low"
+
+# SRAM address and mask inputs
+[[timing.macro_pin]]
+name = ["gen_bank*.u_sram/u_macro/addr0*", "gen_bank*.u_sram/u_macro/addr1*", "gen_bank*.u_sram/u_macro/wmask0*"]
+reason = "the macro's view asks for a 0.04 ns transition, which no sky130hd driver gives at the slow corner; the SDC holds these pins to 0.5 ns"
+
+# clock-domain crossings, from the netlist's search
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_reg", "u_apb.request_reg", "u_hbuf_wr.wp_gray[*]_reg", "u_hbuf_wr.wr_full_reg"]
+reason = "toggle request and acknowledge of the apb handshakes, the Gray-coded write pointer and the sticky full flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_tx_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through a reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.ctrl[*]_reg", "u_apb.delay[*]_reg", "u_apb.gain[*]_reg", "u_apb.map[*]_reg", "u_apb.tap[*]_reg", "u_apb.lock[*]_reg", "u_apb.tinit[*]_reg", "u_apb.tstep[*]_reg", "u_apb.cinit[*]_reg", "u_apb.cfreq[*]_reg", "u_apb.slip[*]_reg", "u_apb.operation[*]_reg", "u_apb.debug_address[*]_reg"]
+reason = "apb shadow registers, held while the toggle request crosses; the core loads them when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.snapshot_*", "u_apb.debug_word[*]_reg", "u_apb.debug_refused_reg"]
+reason = "status snapshots and the debug word, held while the toggle acknowledge crosses; the apb side reads them when the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the scan outputs follow the last flop of each chain and are read only by the tester in shift mode"

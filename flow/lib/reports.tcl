@@ -33,7 +33,8 @@ namespace eval reports {
     }
     puts $handle ""
     puts $handle "worst setup slack [sta::format_time [sta::worst_slack_cmd max] 3] ns, total [sta::format_time [sta::total_negative_slack_cmd max] 3] ns"
-    puts $handle "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3] ns (ideal clocks)"
+    set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+    puts $handle "worst hold slack [sta::format_time [sta::worst_slack_cmd min] 3] ns ($clocks)"
     close $handle
 
     # worst path of each clock, then of each crossing among the core clocks

@@ -1,9 +1,11 @@
 namespace eval stage {
   variable started [clock milliseconds]
 
-  proc read_libraries {views} {
-    define_corners ss ff
-    foreach corner {ss ff} {
+  # A session with both corners mixes them in the latency of the divided
+  # clocks, so the stages from the clock tree on load one corner at a time.
+  proc read_libraries {views {corners {ss ff}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
       read_liberty -corner $corner [kit::liberty $corner]
       # the macro has a typical view only, used at both corners with a derate
       read_liberty -corner $corner $views/[kit::sram_liberty_name $corner]
@@ -16,9 +18,9 @@ namespace eval stage {
     read_lef $views/[kit::sram_lef_name]
   }
 
-  proc open {path views} {
+  proc open {path views {corners {ss ff}}} {
     read_db $path
-    read_libraries $views
+    read_libraries $views $corners
     set_dont_use [kit::dont_use place]
   }
 
@@ -37,6 +39,14 @@ namespace eval stage {
       lappend names met$level
     }
     return $names
+  }
+
+  # The connection rules are not kept in the database, so every stage that
+  # adds cells states them again.
+  proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+    add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+    global_connect
   }
 
   proc save {path} {

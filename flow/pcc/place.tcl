@@ -40,10 +40,7 @@ check_placement -verbose
 checks::macros {R0 MY}
 
 # scan twins and repair cells join the supply nets
-# The connection rules of the floorplan stage are not kept in the database.
-add_global_connection -net VDD -pin_pattern {^(VPWR|VPB|vccd1)$} -power
-add_global_connection -net VSS -pin_pattern {^(VGND|VNB|vssd1)$} -ground
-global_connect
+stage::connect_supplies
 checks::supplies {VDD VSS}
 
 # legal placement, kept apart for debugging the reports

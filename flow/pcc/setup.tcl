@@ -39,8 +39,12 @@ set met5_pitch 54.4
 set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set congestion_iterations 20
 
 # placement
 set place_density 0.55
 set setup_margin 0.0
 set repair_tns_percent 0
+
+# clock tree
+set hold_margin 0.05

@@ -1,0 +1,150 @@
+namespace eval tree {
+  proc um {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+
+  proc place_at {inst x y} {
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+  }
+
+  # A buffer of master that drives a new net from in_net. The loads stay
+  # where they are.
+  proc add_buffer {master name in_net x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set out_net [odb::dbNet_create $block ${name}_net]
+    $out_net setSigType CLOCK
+    [$inst findITerm A] connect $in_net
+    [$inst findITerm X] connect $out_net
+    place_at $inst $x $y
+    return $inst
+  }
+
+  proc output_net {inst} {
+    return [[$inst findITerm X] getNet]
+  }
+
+  proc move_loads {terms net} {
+    foreach term $terms {
+      $term disconnect
+      $term connect $net
+    }
+  }
+
+  proc loads {net} {
+    return [lmap term [$net getITerms] {
+      expr {[$term isOutputSignal] ? [continue] : $term}
+    }]
+  }
+
+  proc driver {net} {
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        return $term
+      }
+    }
+    return ""
+  }
+
+  # one delay cell after another on a net, driving the given loads
+  proc insert_delay {master prefix net terms x y} {
+    set count 0
+    while {[[ord::get_db_block] findInst ${prefix}_$count] ne "NULL"} {
+      incr count
+    }
+    set inst [add_buffer $master ${prefix}_$count $net $x $y]
+    move_loads $terms [output_net $inst]
+    return $inst
+  }
+
+  proc drives_registers {inst} {
+    foreach term [loads [output_net $inst]] {
+      if {[[$term getMTerm] getName] eq "CLK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # the leaf buffer below root nearest to a point in um, and its distance;
+  # with max_depth, the nearest buffer at most that many levels below root
+  proc nearest_buffer {root x y {max_depth 0}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set nearest ""
+    set best 1e18
+    set pending [list $root 1]
+    while {[llength $pending]} {
+      lassign $pending net depth
+      set pending [lrange $pending 2 end]
+      foreach term [loads $net] {
+        set inst [$term getInst]
+        if {![string match *clkbuf* [[$inst getMaster] getName]]} continue
+        if {[string match clk_sram_* [$inst getName]]} continue
+        lappend pending [output_net $inst] [expr {$depth + 1}]
+        if {$max_depth ? $depth > $max_depth : ![drives_registers $inst]} continue
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {hypot($inst_x / double($dbu) - $x, $inst_y / double($dbu) - $y)}]
+        if {$distance < $best} {
+          set best $distance
+          set nearest $inst
+        }
+      }
+    }
+    if {$nearest eq ""} {
+      error "tree: no clock buffer below [$root getName]"
+    }
+    return [list $nearest $best]
+  }
+
+  proc pin_name {term} {
+    return "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+
+  # register and macro clock pins below a net, through clock buffers
+  proc sink_pins {root} {
+    set pins {}
+    set pending [list $root]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach term [loads $net] {
+        set inst [$term getInst]
+        if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+          lappend pending [output_net $inst]
+        } else {
+          lappend pins [get_pins [pin_name $term]]
+        }
+      }
+    }
+    return $pins
+  }
+
+  # latest arrival of the rising clock edge at a pin, from the clock's edge
+  proc arrival {pin} {
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} continue
+      set edge [lindex [[get_clocks $clock] waveform] [expr {$mark eq "^" ? 0 : 1}]]
+      set value [expr {([$path arrival] - $edge) * 1e9}]
+      if {$latest eq "" || $value > $latest} {
+        set latest $value
+      }
+    }
+    $paths finish
+    if {$latest eq ""} {
+      error "tree: no clock arrival at [get_full_name $pin]"
+    }
+    return $latest
+  }
+
+  proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr {$total + [arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
+}
