@@ -23,13 +23,13 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place scan clock route final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
-.PHONY: signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state
+.PHONY: handoff signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/place.odb
 
-ci-flow: check-floorplan
+ci-flow: check-floorplan check-chains
 
 # Each stage reruns when the content of its inputs changes. A digest file is
 # rewritten only when the digest differs, so its date marks a change of
@@ -134,15 +134,23 @@ check-floorplan-fault: $(BUILD)/place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# the stitched chains, traced and shifted through on the scan stage's netlist
+check-chains: $(BUILD)/scan.odb
+	python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --out $(BUILD)/checks/chains
+
+check-chains-fault: $(BUILD)/scan.odb
+	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(BUILD)/checks/chains_fault)
+
 # checks of every landing: vectors, model, function, flow through global
-# placement, early sign-off on the placed database, floorplan faults
+# placement and scan stitching, early sign-off on the placed database,
+# floorplan and chain faults
 ci:
 	python3 scripts/gen_vectors.py --check
 	python3 -m pytest -q tests
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 	$(MAKE) ci-flow
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
-	$(MAKE) check-floorplan-fault
+	$(MAKE) check-floorplan-fault check-chains-fault
 
 # unit map of the placed database, for the documents
 picture: $(BUILD)/place.odb
@@ -201,3 +209,12 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/$(TOP).toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# hand-off views: GDS, abstract LEF, Liberty and SPEF at ss and ff, netlist,
+# and the constraints of both modes
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.gds
+	CORNER=ss $(OPENROAD) -log $(BUILD)/logs/handoff_ss.log flow/pcc/handoff.tcl
+	CORNER=ff $(OPENROAD) -log $(BUILD)/logs/handoff_ff.log flow/pcc/handoff.tcl
+	cp $(BUILD)/final.gds $(HANDOFF)/pcc.gds
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/

@@ -376,6 +376,27 @@ others          1,272         1,272
 total           48,686        41,770
 =============== ============= =============
 
+The equalizer's products were later held in carry-save form to meet
+clk_smp (see the run record "Carry-save products"). At RTL freeze the
+synthesis gives these counts at ``EQ_TAPS`` = 2:
+
+=============== ==============
+Unit            logic cells
+=============== ==============
+pcc_eq          18,640
+pcc_interp      7,305
+pcc_loop        4,871
+pcc_rot         3,660
+pcc_apb         3,447
+pcc_det         3,399
+pcc_hbuf_rd     2,038
+pcc_symwin      1,055
+pcc_sram x 8    432
+pcc_hbuf_wr     309
+pcc_clk_rst     47
+total           45,203
+=============== ==============
+
 Two taps come nearest the planned 37,000 cells. The reference model
 (``python3 scripts/gen_vectors.py --figures``) shows that the second tap is
 needed and the third gains nothing on the modelled channel:

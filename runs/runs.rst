@@ -81,3 +81,63 @@ before the clock tree. Area is the standard-cell area.
      -
      -
      - place_row_channel
+   * - place 5 (carry-save equalizer)
+     - global route
+     - 45,203
+     - -3.39 (clk_smp)
+     - -17.93
+     - not judged
+     - 5,011
+     - not routed
+     - 551,186
+     - carry_save, place_row_blockage
+   * - place 6 (row channel blockage)
+     - global route
+     - 45,203
+     - +0.08
+     - 0.00
+     - not judged
+     - 0
+     - not routed
+     - 562,859
+     - place_row_blockage
+   * - clock 1 (place 3, both corners)
+     - hold repair (gave up, RSZ-0064)
+     - 42,977
+     - -0.37 (clk_sym)
+     - -17.19
+     - -1.66 (false, corners mixed)
+     -
+     -
+     -
+     - clock_first
+   * - clock 2 to 4 (place 3, one corner a session)
+     - hold repair
+     - 42,977
+     - +0.01
+     - 0.00
+     - +0.05 ff, +0.29 ss
+     -
+     -
+     -
+     - clock_first
+   * - place 7 (resets bounded alone)
+     - global route
+     - 45,203
+     - +0.18
+     - 0.00
+     - not judged
+     - 0
+     - not routed
+     -
+     - place_row_blockage
+   * - clock 5 (place 7)
+     - hold repair at ff and ss
+     - 45,203
+     - +0.30
+     - 0.00
+     - +0.05 ff, +0.23 ss
+     -
+     -
+     -
+     - clock_first

@@ -1,6 +1,9 @@
 include = "signoff/pcc.limits.toml"
 design = "design.json"
 
+# 45,000 cells and eight SRAMs on 6 mm2: every tool gets four times its time-out
+patience = 4
+
 # the database judged; an earlier stage can stand in while the flow is worked on
 [vars]
 stage = "final"

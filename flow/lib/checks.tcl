@@ -16,11 +16,31 @@ namespace eval checks {
   }
 
   # Unconstrained endpoints, unclocked registers, loops and the like.
-  proc constrained {report} {
+  # The asynchronous inputs may lack an input delay, since a bound alone
+  # times them. Any other warning stops the flow.
+  proc constrained {report asynchronous} {
     tee -variable log {check_setup -verbose}
     write_text $report $log
-    if {[regexp {Warning|unconstrained|not clocked|loop} $log]} {
-      error "constraints: check_setup is not clean, see $report"
+    set rest {}
+    set listing 0
+    foreach line [split $log \n] {
+      if {[regexp {input ports missing set_input_delay} $line]} {
+        set listing 1
+        continue
+      }
+      if {$listing && [regexp {^\s+(\S+)$} $line -> port]} {
+        if {$port ni $asynchronous} {
+          lappend rest "input $port has no input delay"
+        }
+        continue
+      }
+      set listing 0
+      if {[regexp {Warning|unconstrained|not clocked|loop} $line]} {
+        lappend rest $line
+      }
+    }
+    if {[llength $rest]} {
+      error "constraints: check_setup is not clean, see $report:\n[join $rest \n]"
     }
   }
 

@@ -18,7 +18,7 @@ checks::read_constraints $sdc $reports/sdc_read.txt
 
 # scan flops
 scan::swap_flops scan_en
-checks::constrained $reports/check_setup.txt
+checks::constrained $reports/check_setup.txt $asynchronous_inputs
 
 # conb_1 beside some cells breaks a poly spacing rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

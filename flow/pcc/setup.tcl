@@ -6,6 +6,7 @@ set top pcc
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/pcc"}]
 set views $build/views
 set sdc constraints/pcc_func.sdc
+set asynchronous_inputs {rst_n rst_tx_n presetn}
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
 
