@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 TOP := pcc
 BUILD ?= build/$(TOP)
 THREADS ?= 6
@@ -14,6 +15,7 @@ SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
 CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
 ROUTE_TCL := $(COMMON_TCL) flow/pcc/route.tcl
+ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl
 FINISH_TCL := $(COMMON_TCL) flow/pcc/finish.tcl
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 LEF_FILES := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -22,8 +24,8 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place scan clock route final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
-.PHONY: handoff signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
+.PHONY: synth floorplan place scan clock route eco final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
+.PHONY: handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -72,6 +74,7 @@ $(BUILD)/place.odb: $(BUILD)/digest/place
 scan: $(BUILD)/scan.odb
 clock: $(BUILD)/clock.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -89,11 +92,17 @@ $(BUILD)/cts.odb: $(BUILD)/digest/clock
 
 # hold repair, one corner a session
 $(BUILD)/digest/hold: FORCE | $(BUILD)/cts.odb
-	$(call digest,$(HOLD_TCL) constraints/$(TOP)_func.sdc $(BUILD)/cts.odb)
+	$(call digest,$(HOLD_TCL) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(BUILD)/cts.odb,$(HOLD_SESSIONS))
+
+HOLD_SESSIONS := func:ff:cts:hold_1 shift:ff:hold_1:hold_2 func:ss:hold_2:hold_3 shift:ss:hold_3:clock
 
 $(BUILD)/clock.odb: $(BUILD)/digest/hold
-	CORNER=ff /usr/bin/time -f 'hold ff %e s' -o $(BUILD)/logs/hold_ff.time $(OPENROAD) -log $(BUILD)/logs/hold_ff.log flow/pcc/hold.tcl
-	CORNER=ss /usr/bin/time -f 'hold ss %e s' -o $(BUILD)/logs/hold_ss.time $(OPENROAD) -log $(BUILD)/logs/hold_ss.log flow/pcc/hold.tcl
+	@for session in $(HOLD_SESSIONS); do \
+	  IFS=: read mode corner source target <<< "$$session"; \
+	  echo "hold repair, $$mode at $$corner"; \
+	  MODE=$$mode CORNER=$$corner SOURCE=$$source TARGET=$$target \
+	    $(OPENROAD) -log $(BUILD)/logs/hold_$${mode}_$$corner.log flow/pcc/hold.tcl > /dev/null || exit 1; \
+	done
 
 $(BUILD)/digest/route: FORCE | $(BUILD)/clock.odb
 	$(call digest,$(ROUTE_TCL) constraints/$(TOP)_func.sdc $(BUILD)/clock.odb)
@@ -101,8 +110,15 @@ $(BUILD)/digest/route: FORCE | $(BUILD)/clock.odb
 $(BUILD)/route.odb: $(BUILD)/digest/route
 	/usr/bin/time -f 'route %e s' -o $(BUILD)/logs/route.time $(OPENROAD) -log $(BUILD)/logs/route.log flow/pcc/route.tcl
 
-$(BUILD)/digest/final: FORCE | $(BUILD)/route.odb
-	$(call digest,$(FINISH_TCL) $(BUILD)/route.odb)
+# scripted fixes on the routed database
+$(BUILD)/digest/eco: FORCE | $(BUILD)/route.odb
+	$(call digest,$(ECO_TCL) $(BUILD)/route.odb)
+
+$(BUILD)/eco.odb: $(BUILD)/digest/eco
+	/usr/bin/time -f 'eco %e s' -o $(BUILD)/logs/eco.time $(OPENROAD) -log $(BUILD)/logs/eco.log flow/pcc/eco.tcl
+
+$(BUILD)/digest/final: FORCE | $(BUILD)/eco.odb
+	$(call digest,$(FINISH_TCL) $(BUILD)/eco.odb)
 
 $(BUILD)/final.odb: $(BUILD)/digest/final
 	/usr/bin/time -f 'final %e s' -o $(BUILD)/logs/final.time $(OPENROAD) -log $(BUILD)/logs/final.log flow/pcc/finish.tcl
@@ -218,3 +234,9 @@ handoff: $(BUILD)/final.gds
 	CORNER=ff $(OPENROAD) -log $(BUILD)/logs/handoff_ff.log flow/pcc/handoff.tcl
 	cp $(BUILD)/final.gds $(HANDOFF)/pcc.gds
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
+
+# routed layout for the documents
+picture-final: $(BUILD)/final.gds
+	klayout -zz -rd gds=$(abspath $(BUILD)/final.gds) \
+	  -rd layers=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=$(abspath $(BUILD)/reports/final.png) -r flow/picture_final.py

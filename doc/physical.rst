@@ -244,21 +244,32 @@ tree builder runs:
 * clk_sym_out leaves from the clk_sym leaf buffer nearest its pin through the
   clkbuf_4 of the clock unit, placed beside the pin.
 
-Setup is then repaired at ss with propagated clocks, after the SDC is read
-again so that the port budgets follow the tree. With both corners in one
-session the timer gave a divided clock the other corner's latency up to its
-divider, which showed hold misses of up to 2.9 ns at ff that do not exist,
-so hold is repaired one corner a session: ff first, then ss on its result.
+The tree builder also buffers long clock wires. Setup is then repaired at
+ss with propagated clocks, after the SDC is read again so that the port
+budgets follow the tree. With both corners in one session the timer gave a
+divided clock the other corner's latency up to its divider, which showed
+hold misses of up to 2.9 ns at ff that do not exist, so hold is repaired one
+mode and corner a session, each on the result of the one before: func and
+shift at ff, then func and shift at ss. The shift sessions matter because
+the pin clocks are timed together in that mode and a scan flop checks hold
+on D whatever its enable, so the functional crossings from clk_tx and pclk
+need hold delay there (625 endpoints and 1,082 buffers at ff in clock 6).
 
 Routing
 =======
 
 Global routing uses the layer adjustments of the placement stage and at most
-20 congestion iterations. Antennas are repaired with a ratio margin of 30%.
+20 congestion iterations. Slew, capacitance and setup are then repaired with
+global-route parasitics, and the changed nets are routed again
+incrementally, since the placement estimate left 11,800 pins over the
+0.5 ns transition limit and clk_smp 1.0 ns short once the wires were
+extracted (route 1). Antennas are repaired with a ratio margin of 30%.
 The SRAM view carries a gate area of 0.06 um2 on each input, so that nets
 that end on the macros are repaired too. Detailed routing runs on met1 to met4.
-The finish stage adds fill cells and writes the final database, the DEF and
-the netlists, and ``flow/gds.py`` streams the GDS from the DEF with the kit's
+Detailed routing moves wires away from the global routes that the first
+antenna repair judged, so the ECO stage checks the routed wires again and
+repairs and routes up to three more rounds. The finish stage adds fill cells
+and writes the final database, the DEF and the netlists, and ``flow/gds.py`` streams the GDS from the DEF with the kit's
 layer map and the cells' and SRAM's drawn layouts.
 
 Flow
@@ -291,9 +302,13 @@ placement               constraints read (stops on a name that matches
 scan                    chains stitched, lockup latches, port buffers
 clock                   trunk, early tap, branch, trees, balance, test
                         legs, SRAM clock feeds, setup repair at ss
-hold                    hold repair at ff, then at ss
-route                   global route, antenna repair, detailed route
+hold                    hold repair: func and shift at ff, then at ss
+route                   global route, repair with its parasitics,
+                        antenna repair, detailed route
+eco                     antenna rounds on the routed wires
 final                   fill, final database, DEF and netlists; GDS
+handoff                 abstract LEF, Liberty and SPEF at ss and ff,
+                        netlist, constraints of both modes
 ======================= ===================================================
 
 The SRAMs have a typical view only. The flow reads it at both corners, and

@@ -4,14 +4,16 @@ design = "design.json"
 # 45,000 cells and eight SRAMs on 6 mm2: every tool gets four times its time-out
 patience = 4
 
-# the database judged; an earlier stage can stand in while the flow is worked on
+# the build and the database judged; an earlier stage or another build can
+# stand in while the flow is worked on
 [vars]
+build = "build/pcc"
 stage = "final"
 
 [files]
-synth = "build/pcc/synth.v"
-odb = "build/pcc/$stage.odb"
-gds = "build/pcc/$stage.gds"
+synth = "$build/synth.v"
+odb = "$build/$stage.odb"
+gds = "$build/$stage.gds"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
@@ -69,3 +71,8 @@ from = ["*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "the scan outputs follow the last flop of each chain and are read only by the tester in shift mode"
+
+# register arrays whose flops synthesis names apart from the RTL's indices
+[[retimed]]
+registers = ["u_eq.delta_re", "u_eq.delta_im", "u_eq.tap_re", "u_eq.tap_im", "u_eq.gradient_re", "u_eq.gradient_im", "u_eq.w_re", "u_eq.w_im", "u_eq.weight_re", "u_eq.weight_im", "u_eq.echo_sum_re", "u_eq.echo_sum_im", "u_eq.res_square", "u_eq.smp_square", "u_interp.product_i", "u_interp.product_q", "u_interp.partial_i", "u_interp.partial_q"]
+reason = "the synthesis front end keeps each of these unpacked arrays as one vector with the elements in another order, and merges equal sign bits, so their flops do not match the RTL's register names bit for bit; equiv proves the final netlist against the synthesised one"

@@ -45,6 +45,8 @@ namespace eval reports {
       append text [sta::redirect_string_begin; report_checks -path_delay max -path_group [get_name $clock] -format full_clock -fields {fanout cap slew}; sta::redirect_string_end]
     }
     foreach {from to} {clk_smp clk_half clk_half clk_smp clk_smp clk_sym clk_sym clk_smp clk_half clk_sym clk_sym clk_half} {
+      # the shift mode has no divided clocks
+      if {![llength [get_clocks -quiet $from]] || ![llength [get_clocks -quiet $to]]} continue
       append text "\n=== $from to $to\n"
       append text [sta::redirect_string_begin; report_checks -path_delay max -from [get_clocks $from] -to [get_clocks $to] -format full_clock -fields {fanout cap slew}; sta::redirect_string_end]
     }

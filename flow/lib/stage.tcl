@@ -24,7 +24,10 @@ namespace eval stage {
     set_dont_use [kit::dont_use place]
   }
 
-  proc wire_model {signal_layers clock_layers} {
+  proc wire_model {signal_layers clock_layers {calibrated 0}} {
+    if {$calibrated} {
+      kit::layer_rc
+    }
     set_wire_rc -signal -layers [layer_list $signal_layers]
     set_wire_rc -clock -layers [layer_list $clock_layers]
   }

@@ -3,9 +3,11 @@ source flow/lib/scan.tcl
 source flow/lib/clock.tcl
 source flow/lib/reports.tcl
 
+# From the clock tree on, wires are estimated with layer RC correlated with
+# extraction.
 stage::open $build/scan.odb $views ss
 set reports $build/reports
-stage::wire_model $signal_layers $clock_layers
+stage::wire_model $signal_layers $clock_layers 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 checks::read_constraints $sdc $reports/sdc_read_clock.txt
 
@@ -123,6 +125,7 @@ set half_root [[[$block findInst u_clk_rst/u_half_mux/u_cell] findITerm X] getNe
 
 stage::connect_supplies
 set_dont_touch [get_cells [lmap inst [concat $trunk $branch] {$inst getName}]]
+estimate_parasitics -placement
 repair_design
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
@@ -131,6 +134,9 @@ foreach inst [concat $trunk $branch] {
 }
 
 # trees below the trunk, the branch, the divided roots and the other pins
+# The builder also buffers long clock wires: leaf nets of the write side ran
+# along the south channel and reached the uplink flops with 0.6 ns
+# transitions at tt.
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
@@ -142,7 +148,7 @@ set tree_nets [concat [list [$branch_net getName] [$half_root getName] [$sym_roo
 puts "clock: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_master \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load
+  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 # forwarded clock onto the nearest clk_sym tree buffer
 set pin_box [[$block findBTerm clk_sym_out] getBBox]
@@ -251,8 +257,9 @@ foreach inst [$block getInsts] {
 
 # clk_tx registers down to the write ports
 # The write ports lie up to 2 mm from the write side, so their feeds arrive
-# late. clk_tx has no insertion limit, so small buffers ahead of its register
-# tree bring the registers to within 0.25 ns of the latest write port.
+# late. clk_tx has no insertion limit, so clkbuf_16 stages beside the pin,
+# ahead of its register tree, bring the registers to within 0.35 ns of the
+# latest write port.
 set tx_net [[$block findBTerm clk_tx] getNet]
 set tx_ports {}
 foreach {term buffer} $sram_feeds {
@@ -274,7 +281,7 @@ for {set step 0} {$step < 12} {incr step} {
   set loads [lmap term [tree::loads $tx_net] {
     expr {[string match clk_sram_root_* [[$term getInst] getName]] ? [continue] : $term}
   }]
-  set delay [tree::insert_delay $branch_delay_master clk_tx_delay $tx_net $loads \
+  set delay [tree::insert_delay $trunk_master clk_tx_delay $tx_net $loads \
     [expr {$tx_x / double($dbu)}] [expr {$tx_y / double($dbu) + 12.0 + 3.0 * $step}]]
   set tx_net [tree::output_net $delay]
   estimate_parasitics -placement

@@ -1,7 +1,7 @@
 source flow/pcc/setup.tcl
 source flow/lib/reports.tcl
 
-stage::open $build/route.odb $views
+stage::open $build/eco.odb $views
 set reports $build/reports
 
 # filler
