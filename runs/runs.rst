@@ -4,9 +4,10 @@ Fengcheng-PCC runs
 
 Every flow run that decided something, newest last. Timing is at ss
 (ss_100C_1v60, SRAMs from their typical-only view with a 10% derate, so the
-SRAM paths are estimates), with ideal clocks, 5% OCV and 0.36 ns setup
-uncertainty. WNS and TNS are the worst clock's, in ns. Hold is not judged
-before the clock tree. Area is the standard-cell area.
+SRAM paths are estimates), with ideal clocks before the clock tree and propagated clocks after it, 5%
+OCV and 0.36 ns setup uncertainty. WNS and TNS are the worst clock's, in ns.
+Hold is not judged before the clock tree. Area is the standard-cell area.
+From route 1 on, timing is the sign-off command's, on its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,63 @@ before the clock tree. Area is the standard-cell area.
      -
      -
      - clock_first
+   * - route 1 (clock 5)
+     - detailed route, sign-off timing and logic checks
+     - 45,203
+     - -1.01 (clk_smp, extracted)
+     - -17.77
+     - -0.62 (shift ss)
+     - 0
+     - 0 (router)
+     -
+     - route_first
+   * - route 2
+     - detailed route (lost: the script was edited while it ran)
+     - 45,203
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clock 6 (place 7, correlated wire RC)
+     - hold repair, func and shift at ff and ss
+     - 45,203
+     - +0.34
+     - 0.00
+     - +0.05 ff
+     -
+     -
+     -
+     - signoff_first
+   * - route 3 and eco 1
+     - final database and GDS
+     - 45,203
+     - +0.12 (func ss, extracted)
+     - 0.00
+     - +0.03 (func ff)
+     - 0
+     - 0 (router), 2 (DRC)
+     - 638,866
+     - signoff_first
+   * - eco 2 (slew on extracted wires)
+     - detailed route (failed, DRT-1010)
+     - 45,203
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_first
+   * - sign 1 (route 3)
+     - whole sign-off run
+     - 45,203
+     - +0.115
+     - 0.00
+     - +0.033
+     - 0
+     - 2 (npc.2)
+     - 638,866
+     - signoff_first
