@@ -64,6 +64,12 @@ latency run on a gate netlist.
 | Die, core, cell area | | 7.43 mm2 box, 6.07 mm2 L core, 0.639 mm2 cells | sign 1, placement |
 | Utilization on the L (project bar 49%) | starts at 45% | 45.2% floorplan, 47.8% placed, 49.07% final | own script |
 
+`make handoff BUILD=build/pcc_e` wrote the hand-off views of the sign-1
+database: GDS, abstract LEF, Liberty and SPEF at ss and ff (one corner a
+session), the netlist and the constraints of both modes. The constraints
+read the port-budget helper of the sign-off installation
+(`/opt/signoff/sdc.tcl`), which the integrator needs beside them.
+
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
