@@ -195,6 +195,15 @@ flops. The margin of 0.33 ns holds only if the logic of the three clocks
 stays within 1.5 mm of the clock centre. The budget is checked against the
 first trial tree.
 
+The trees met it with placement parasitics (clock 5: insertion at most
+3.44 ns at ss), but on the routed and extracted database of run sign 1 the
+insertion is 4.55 to 4.66 ns at ss. The trunk, branch and tree buffers each
+drive 140 to 230 fF of routed wire, about twice what the technology LEF's
+wire values gave, and the path from the pin has ten buffer stages: two
+trunk stages, the branch delay, the branch root and six levels of the
+tree builder. The budget above is therefore missed by about 1 ns, and a
+tree with fewer, larger clusters and a shorter trunk is the next step.
+
 Scan chains
 ===========
 
@@ -204,7 +213,8 @@ scan enable on scan_en. The scan stage stitches the chains on the placed
 database. The flops are sorted by the clock that reaches them (pclk, clk_tx,
 clk_sym, clk_half, clk_smp, with gated branches counted under their parent),
 each clock's flops in serpentine order over strips of 40 um, and the list is
-cut into eight chains of 596 or 597 flops. A chain then changes clock at most
+cut into eight chains of equal length (598 flops each on the carry-save
+netlist). A chain then changes clock at most
 once, and the four changes each get a lockup latch (dlxtn_1) whose gate is
 the launching flop's clock, so the latch is open while that clock is low. A
 chain that would end on the first stage of a synchronizer ends on another of
@@ -253,7 +263,7 @@ mode and corner a session, each on the result of the one before: func and
 shift at ff, then func and shift at ss. The shift sessions matter because
 the pin clocks are timed together in that mode and a scan flop checks hold
 on D whatever its enable, so the functional crossings from clk_tx and pclk
-need hold delay there (625 endpoints and 1,082 buffers at ff in clock 6).
+need hold delay there (587 endpoints and 1,008 buffers at ff in clock 6).
 
 Routing
 =======
