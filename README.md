@@ -70,6 +70,11 @@ session), the netlist and the constraints of both modes. The constraints
 read the port-budget helper of the sign-off installation
 (`/opt/signoff/sdc.tcl`), which the integrator needs beside them.
 
+Violations by class in sign 1: setup 0, hold 0, slew 3,692 pins at ss (491
+at tt, 379 at ff), capacitance 6, fanout 0, clock-pin slew 71, DRC 2,
+antenna 0, LVS 0, router 0, unlisted crossings 0. `make own-check-faults
+BUILD=build/pcc_e` saw each own check reject its bad input.
+
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
