@@ -19,7 +19,9 @@ demodulator.
 
 The design is **not signed off**. Run sign 1 of `runs/runs.rst`, a whole
 `signoff run signoff/pcc.toml -D build=build/pcc_e --record` on the database
-that commit efdfe2b builds, passed every check but three: drc (2
+that commit efdfe2b builds (its placement is place 7's, kept across edits
+to report procedures that the placement stage does not call), passed every
+check but three: drc (2
 markers), clocks (clock-pin slew at tt on the write side) and electrical
 (slew and capacitance). It ended SIGNOFF FAIL only because the pending list
 of that time still held rows for checks that then passed, which the command
