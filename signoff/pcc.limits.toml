@@ -102,3 +102,9 @@ min = 1.0
 [[goal]]
 figure = "bench_sym_per_txclk"
 min = 0.7
+
+# Outline at RTL freeze: the L of the frozen netlist at the specification's starting utilization of 45%
+# (bounding box 3051 x 2432 um with the 19 um core margin); the die does not grow to close timing.
+[[goal]]
+figure = "die_area_um2"
+max = 7430000
