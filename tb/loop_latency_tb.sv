@@ -113,6 +113,15 @@ module loop_latency_tb;
     cycle <= cycle + 1;
   end
 
+  // symbol instants at the rotator output, for the watchdog
+  int instants = 0;
+  always @(posedge clk_smp) begin
+    #1;
+    if (`ROT_INSTANT === 1'b1 && `ROT_ACTIVE === 1'b1) begin
+      instants++;
+    end
+  end
+
   // uplink writes a counting symbol stream all the time
   always @(posedge clk_tx) begin
     #(0.2 * TX_PERIOD);
@@ -205,6 +214,10 @@ module loop_latency_tb;
       if (`ROT_INSTANT !== 1'b1) begin
         stop($sformatf("the rotator output register holds no symbol instant at cycle %0d", start));
       end
+      if (`ROT_OUTPUT !== `ROT_INJECTED) begin
+        stop($sformatf("the rotator output register holds %0d at cycle %0d, not the injected %0d",
+                       `ROT_OUTPUT, start, `ROT_INJECTED));
+      end
 
       latency = -1;
       for (int step = 1; step <= 4 * LATENCY; step++) begin
@@ -243,7 +256,8 @@ module loop_latency_tb;
   // watchdog
   initial begin
     #400000;
-    stop($sformatf("watchdog at %0t, %0d injections measured, status %h", $time, measured, status));
+    stop($sformatf("watchdog at %0t, %0d injections measured, %0d symbol instants at the rotator output, status %h",
+                   $time, measured, instants, status));
   end
 
 endmodule
