@@ -1,4 +1,4 @@
-# expect: utilization on the L is
+# expect: at the start, not within
 # About 180,000 um2 of logic added after the outline was fixed: 12,000
 # buf_8 cells, a third of the placed cell area.
 set block [ord::get_db_block]
