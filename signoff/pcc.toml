@@ -76,3 +76,54 @@ reason = "the scan outputs follow the last flop of each chain and are read only 
 [[retimed]]
 registers = ["u_eq.delta_re", "u_eq.delta_im", "u_eq.tap_re", "u_eq.tap_im", "u_eq.gradient_re", "u_eq.gradient_im", "u_eq.w_re", "u_eq.w_im", "u_eq.weight_re", "u_eq.weight_im", "u_eq.echo_sum_re", "u_eq.echo_sum_im", "u_eq.res_square", "u_eq.smp_square", "u_interp.product_i", "u_interp.product_q", "u_interp.partial_i", "u_interp.partial_q"]
 reason = "the synthesis front end keeps each of these unpacked arrays as one vector with the elements in another order, and merges equal sign bits, so their flops do not match the RTL's register names bit for bit; equiv proves the final netlist against the synthesised one"
+
+# bad inputs of the own checks
+# Each is planted in a copy of the project and its build; the check passes
+# on the clean copy and fails here with the message given.
+[[fault]]
+patch = "tests/faults/loop_latency/late_step.patch"
+command = "env OUT=$build/checks/fault_loop_latency python3 scripts/loop_latency.py"
+says = "carrier loop latency 20"
+
+[[fault]]
+patch = "tests/faults/four_state/pslverr_no_reset.patch"
+command = "python3 scripts/four_state.py --out $build/checks/fault_four_state"
+says = "unknown pready, pslverr"
+
+[[fault]]
+name = "grown_logic"
+build = "env DATABASE=$build/floorplan.odb FAULT=tests/faults/utilization/grown_logic.tcl openroad -no_init -exit tests/faults/plant.tcl"
+command = "env DATABASE=$build/floorplan.odb FLOW_REPORT= OUT=$build/checks/fault_utilization BUILD=$build openroad -no_init -threads 4 -exit scripts/check_utilization.tcl"
+says = "not within"
+
+[[fault]]
+name = "delayed_sram_clock"
+build = "env DATABASE=$build/place.odb FAULT=tests/faults/clock/delayed_sram_clock.tcl openroad -no_init -exit tests/faults/plant.tcl"
+command = "env DATABASE=$build/place.odb MODE=func CORNER=ss OUT=$build/checks/fault_clock BUILD=$build openroad -no_init -threads 4 -exit scripts/clock_figures.tcl"
+says = "clk_half skew"
+
+[[fault]]
+name = "cut_link"
+build = "python3 tests/faults/scan_shift/cut_link.py $build/final.v $build/final.v"
+command = "python3 scripts/scan_shift.py --netlist $build/final.v --out $build/checks/fault_scan_cut"
+says = "breaks after"
+release = true
+
+[[fault]]
+name = "enable_stuck"
+build = "python3 tests/faults/scan_shift/enable_stuck.py $build/final.v $build/final.v"
+command = "python3 scripts/scan_shift.py --netlist $build/final.v --out $build/checks/fault_scan_enable"
+says = "mismatch chain"
+release = true
+
+[[fault]]
+name = "sram_flipped"
+build = "env DATABASE=$build/place.odb FAULT=tests/faults/sram_flipped.tcl openroad -no_init -exit tests/faults/plant.tcl"
+command = "env DATABASE=$build/place.odb BUILD=$build openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
+says = "column 3 needs MY"
+
+[[fault]]
+name = "sram_off_grid"
+build = "env DATABASE=$build/place.odb FAULT=tests/faults/sram_off_grid.tcl openroad -no_init -exit tests/faults/plant.tcl"
+command = "env DATABASE=$build/place.odb BUILD=$build openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
+says = "above the 6.9 um grid"
