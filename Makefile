@@ -9,8 +9,9 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS := yosys -q
 SYNTH_TCL := flow/synth.tcl flow/lib/kit.tcl flow/lib/cells.tcl
 FLOORPLAN_TCL := flow/pcc/setup.tcl flow/pcc/floorplan.tcl flow/pcc/pdn.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/pins.tcl
-PLACE_TCL := flow/pcc/setup.tcl flow/pcc/place.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/picture.py
-COMMON_TCL := flow/pcc/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/reports.tcl
+NPC_PADDING := $(BUILD)/views/npc_padding.tcl
+PLACE_TCL := $(NPC_PADDING) flow/pcc/setup.tcl flow/pcc/place.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/reports.tcl flow/picture.py
+COMMON_TCL := $(NPC_PADDING) flow/pcc/setup.tcl flow/lib/kit.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/reports.tcl
 SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
 CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
@@ -62,7 +63,12 @@ $(BUILD)/digest/floorplan: FORCE | $(BUILD)/synth.v
 $(BUILD)/floorplan.odb: $(BUILD)/digest/floorplan
 	/usr/bin/time -f 'floorplan %e s' -o $(BUILD)/logs/floorplan.time $(OPENROAD) -log $(BUILD)/logs/floorplan.log flow/pcc/floorplan.tcl
 
-$(BUILD)/digest/place: FORCE | $(BUILD)/floorplan.odb
+# placement padding against npc.2, from the library's layout
+$(NPC_PADDING): $(BUILD)/synth.v flow/npc_pairs.py
+	mkdir -p $(@D)
+	python3 flow/npc_pairs.py $(SKY130_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $< $@
+
+$(BUILD)/digest/place: FORCE $(NPC_PADDING) | $(BUILD)/floorplan.odb
 	$(call digest,$(PLACE_TCL) constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(BUILD)/floorplan.odb)
 
 $(BUILD)/place.odb: $(BUILD)/digest/place

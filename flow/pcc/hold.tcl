@@ -22,7 +22,7 @@ estimate_parasitics -placement
 
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end > $reports/hold_${mode}_${corner}_before_repair.txt
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $views/npc_padding.tcl
 detailed_placement
 check_placement -verbose
 stage::connect_supplies

@@ -20,8 +20,8 @@ checks::read_constraints $sdc $reports/sdc_read.txt
 scan::swap_flops scan_en
 checks::constrained $reports/check_setup.txt $asynchronous_inputs
 
-# conb_1 beside some cells breaks a poly spacing rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# cell pairs that break npc.2 side by side
+source $views/npc_padding.tcl
 
 # global placement
 global_placement -timing_driven -density $place_density

@@ -34,7 +34,7 @@ foreach term [$port_net getITerms] {
 }
 
 # legal placement of the latches and buffers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $views/npc_padding.tcl
 detailed_placement
 check_placement -verbose
 stage::connect_supplies
