@@ -41,6 +41,10 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set congestion_iterations 20
+set slew_margin 20
+set cap_margin 20
+set jumper_margin 30
+set diode_margin 10
 
 # placement
 set place_density 0.55
