@@ -145,7 +145,7 @@ foreach term [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   switch -glob $name {
     smp_* {set ok [expr {[$box xMin] == [$die xMin]}]}
-    res_* {set ok [expr {[$box xMax] == $die_notch_x && $y > $die_notch_y}]}
+    res_* - clk_smp {set ok [expr {[$box xMax] == $die_notch_x && $y > $die_notch_y}]}
     status* - clk_sym_out {set ok [expr {[$box yMax] == $die_notch_y && $x > $die_notch_x}]}
     p* {set ok [expr {[$box yMin] == [$die yMin] && abs($x - $apb_x) < $near}]}
     default {set ok [expr {[$box yMin] == [$die yMin] && abs($x - $spine_x) < $near}]}

@@ -8,6 +8,80 @@ namespace eval tree {
     $inst setPlacementStatus PLACED
   }
 
+  # on the site and row orientation nearest a point in um, fixed for the
+  # legaliser, which moves other cells out of the way
+  proc place_fixed {inst x y} {
+    set block [ord::get_db_block]
+    set target_x [um $x]
+    set target_y [um $y]
+    set best ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$target_x < [$box xMin] || $target_x > [$box xMax]} continue
+      set distance [expr {abs([$box yMin] - $target_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $row
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "tree: no row under [$inst getName] at $x $y"
+    }
+    set box [$best getBBox]
+    set site [[$best getSite] getWidth]
+    set column [expr {round(($target_x - [$box xMin]) / double($site))}]
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+    $inst setPlacementStatus FIRM
+  }
+
+  proc location {inst} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+
+  # centroid of the instances of a list of pins, in um
+  proc centroid {terms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach term $terms {
+      lassign [location [$term getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $terms]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  # Loads of a net split by region. Each region's loads move to a new
+  # buffer, driven from the net and placed at x y in um, so that it drives
+  # the wire out to its region. boxes: {name x0 y0 x1 y1 ...} in um, the
+  # first box that holds a load takes it. Returns the new nets.
+  proc split_regions {net prefix master boxes x y} {
+    set groups [dict create]
+    foreach term [loads $net] {
+      lassign [location [$term getInst]] load_x load_y
+      foreach {name x0 y0 x1 y1} $boxes {
+        if {$load_x >= $x0 && $load_x < $x1 && $load_y >= $y0 && $load_y < $y1} {
+          dict lappend groups $name $term
+          break
+        }
+      }
+    }
+    set nets {}
+    set index 0
+    dict for {name terms} $groups {
+      set inst [add_buffer $master ${prefix}_$name $net [expr {$x + 15.0 * $index}] $y]
+      incr index
+      move_loads $terms [output_net $inst]
+      lappend nets [output_net $inst]
+      lassign [centroid $terms] centroid_x centroid_y
+      puts [format "clock: %s drives %d loads around %.0f %.0f" [$inst getName] [llength $terms] $centroid_x $centroid_y]
+    }
+    return $nets
+  }
+
   # A buffer of master that drives a new net from in_net. The loads stay
   # where they are.
   proc add_buffer {master name in_net x y} {
@@ -101,7 +175,8 @@ namespace eval tree {
     return "[[$term getInst] getName]/[[$term getMTerm] getName]"
   }
 
-  # register and macro clock pins below a net, through clock buffers
+  # register and macro clock pins below a net, through clock buffers and
+  # clock gates
   proc sink_pins {root} {
     set pins {}
     set pending [list $root]
@@ -110,8 +185,11 @@ namespace eval tree {
       set pending [lrange $pending 1 end]
       foreach term [loads $net] {
         set inst [$term getInst]
-        if {[string match *clkbuf* [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[string match *clkbuf* $master]} {
           lappend pending [output_net $inst]
+        } elseif {[string match *sdlclkp* $master]} {
+          lappend pending [[$inst findITerm GCLK] getNet]
         } else {
           lappend pins [get_pins [pin_name $term]]
         }

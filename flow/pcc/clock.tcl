@@ -17,43 +17,53 @@ unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set trunk_master sky130_fd_sc_hd__clkbuf_16
 
 # clock centre
-# The top of the spine, between the top row's second and third columns.
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
-  set box($bank) [$inst getBBox]
+# The centroid of the clk_half and clk_sym registers, the two trees that
+# start late behind the dividers. The dividers, the test muxes and the root
+# of every clk_smp branch sit there, and clk_smp enters at the notch's inner
+# corner, close to it. The clk_smp branch is delayed to match anyway, so
+# its longer reach costs nothing.
+set muxes [lmap name {u_clk_rst/u_half_mux/u_cell u_clk_rst/u_sym_mux/u_cell} {$block findInst $name}]
+set port_net [[$block findBTerm clk_smp] getNet]
+set registers {}
+foreach mux $muxes {
+  foreach term [tree::loads [[$mux findITerm X] getNet]] {
+    if {[[$term getMTerm] getName] eq "CLK"} {
+      lappend registers $term
+    }
+  }
 }
-set spine_left [expr {[$box(5) xMax] / double($dbu)}]
-set spine_right [expr {[$box(6) xMin] / double($dbu)}]
-set spine_x [expr {($spine_left + $spine_right) / 2}]
-set band_top [expr {[$box(5) yMax] / double($dbu)}]
-set centre_y [expr {$band_top + 20.0}]
+lassign [tree::centroid $registers] centre_x centre_y
+puts [format "clock: centre at %.0f %.0f, centroid of %d registers" $centre_x $centre_y [llength $registers]]
 
 # clk_smp trunk
-# Hand-placed clkbuf_16 stages run up the spine from the south pin, one
-# every trunk_step um. The last one drives the wire into the clock centre,
-# which is the early tap.
-set trunk_master sky130_fd_sc_hd__clkbuf_16
-set trunk_step 600.0
-set port_net [[$block findBTerm clk_smp] getNet]
+# clkbuf_16 stages at most trunk_step um apart, the first beside the pin,
+# each driving the wire to the next. The last one drives the early tap.
+set trunk_step 900.0
+set pin_box [[$block findBTerm clk_smp] getBBox]
+set pin_x [expr {[$pin_box xMin] / double($dbu) - 6.0}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+set trunk_length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+set stages [expr {int(ceil($trunk_length / $trunk_step))}]
 set sinks [tree::loads $port_net]
-set pin_y [expr {[[[$block findBTerm clk_smp] getBBox] yMax] / double($dbu)}]
 set net $port_net
 set trunk {}
-for {set y [expr {$pin_y + 10.0}]} {$y < $centre_y - $trunk_step / 2} {set y [expr {$y + $trunk_step}]} {
-  set inst [tree::add_buffer $trunk_master clk_smp_trunk_[llength $trunk] $net [expr {$spine_x - 4.0}] $y]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set fraction [expr {double($stage - 1) / $stages}]
+  set inst [tree::add_buffer $trunk_master clk_smp_trunk_[llength $trunk] $net \
+    [expr {$pin_x + $fraction * ($centre_x - $pin_x)}] [expr {$pin_y + $fraction * ($centre_y - $pin_y)}]]
   lappend trunk $inst
   set net [tree::output_net $inst]
 }
 set centre_net $net
 tree::move_loads $sinks $centre_net
+puts [format "clock: trunk of %d stages over %.0f um" $stages $trunk_length]
 
 # early tap
 # The divider flops, their reset synchronizer and the test muxes' clk_smp
-# legs stay on the early tap. Every other clk_smp sink moves to the branch,
-# whose buffer at the centre is the root of the clk_smp tree.
+# legs stay on the early tap. Every other clk_smp sink moves to the branch.
 set dividers [lmap name [scan::divider_flops] {$block findInst $name}]
 set early $dividers
 foreach inst [$block getInsts] {
@@ -61,8 +71,7 @@ foreach inst [$block getInsts] {
     lappend early $inst
   }
 }
-set muxes [lmap name {u_clk_rst/u_half_mux/u_cell u_clk_rst/u_sym_mux/u_cell} {$block findInst $name}]
-set branch [tree::add_buffer $trunk_master clk_smp_branch $centre_net [expr {$spine_x + 8.0}] $centre_y]
+set branch [tree::add_buffer $trunk_master clk_smp_branch $centre_net $centre_x $centre_y]
 set branch_net [tree::output_net $branch]
 set moved {}
 foreach term [tree::loads $centre_net] {
@@ -71,40 +80,57 @@ foreach term [tree::loads $centre_net] {
   lappend moved $term
 }
 tree::move_loads $moved $branch_net
-puts "clock: trunk of [llength $trunk] stages, [llength $moved] clk_smp sinks on the branch"
-
-# centre cells
-# Dividers, the cells between them and the muxes, and the muxes themselves
-# are placed together at the centre.
-set column 0
-foreach inst [concat $early $muxes] {
-  tree::place_at $inst [expr {$spine_x - 20.0 + 6.0 * ($column % 6)}] [expr {$centre_y + 3.0 * ($column / 6)}]
-  incr column
-}
-foreach mux $muxes {
-  set driver [tree::driver [[$mux findITerm A0] getNet]]
-  tree::place_at [$driver getInst] [expr {$spine_x + 6.0 * $column}] $centre_y
-  incr column
-}
+puts "clock: [llength $moved] clk_smp sinks on the branch"
 
 # divider drive
 # The divider flops, the inverters behind them and the test muxes drive
 # clock roots, so they take strong cells of the same function.
-foreach inst $dividers {
-  replace_cell [$inst getName] sky130_fd_sc_hd__dfxtp_4
-}
+set inverters {}
 foreach mux $muxes {
   set driver [[tree::driver [[$mux findITerm A0] getNet]] getInst]
   if {[string match *__inv_* [[$driver getMaster] getName]]} {
     replace_cell [$driver getName] sky130_fd_sc_hd__clkinv_4
   }
+  lappend inverters $driver
   replace_cell [$mux getName] sky130_fd_sc_hd__mux2_8
+}
+foreach inst $dividers {
+  replace_cell [$inst getName] sky130_fd_sc_hd__dfxtp_4
+}
+
+# centre cells
+# Branch, dividers, their synchronizer, inverters and muxes are fixed side
+# by side at the centre, so that the legaliser moves other cells and not
+# these. Sign 1 lost 0.4 ns where the muxes were pushed 300 um away. The
+# trunk's last stage is fixed there too when the pin is too far for one.
+set centre_cells [concat $branch $early $inverters $muxes]
+if {$stages > 1} {
+  lappend centre_cells [lindex $trunk end]
+}
+set column 0
+foreach inst $centre_cells {
+  tree::place_fixed $inst [expr {$centre_x - 30.0 + 15.0 * ($column % 5)}] [expr {$centre_y - 5.44 + 2.72 * ($column / 5)}]
+  incr column
+}
+
+# divider logic
+# The gates around the divider flops load their outputs. Placed beside
+# them, they leave the flops a few femtofarads to drive.
+foreach flop $dividers {
+  set terms [concat [tree::loads [[$flop findITerm Q] getNet]] [list [tree::driver [[$flop findITerm D] getNet]]]]
+  foreach term $terms {
+    if {$term eq ""} continue
+    set inst [$term getInst]
+    if {$inst in $centre_cells || [[$inst getMaster] isBlock]} continue
+    tree::place_at $inst [expr {$centre_x - 30.0 + 15.0 * ($column % 5)}] [expr {$centre_y - 5.44 + 2.72 * ($column / 5)}]
+    incr column
+  }
 }
 
 # sram clock pins
 # The tree builder would give the macros a tree of their own, over a
-# millimetre long. Their clock pins leave the build and hang on the
-# register trees afterwards.
+# millimetre long. Their clock pins leave the build and are fed from their
+# clock roots afterwards.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -123,32 +149,71 @@ set sym_root [[[$block findInst u_clk_rst/u_sym_mux/u_cell] findITerm X] getNet]
 set half_root [[[$block findInst u_clk_rst/u_half_mux/u_cell] findITerm X] getNet]
 [$sym_out findITerm A] disconnect
 
+# clk_smp quadrants
+# One tree over the 2,900 branch sinks took seven levels in sign 1. Each
+# quadrant around their centroid gets a tree of its own, near the size of
+# the clk_sym tree, which took four.
+set far 1e6
+lassign [tree::centroid [tree::loads $branch_net]] middle_x middle_y
+set quadrants [list south_west -$far -$far $middle_x $middle_y south_east $middle_x -$far $far $middle_y \
+  north_west -$far $middle_y $middle_x $far north_east $middle_x $middle_y $far $far]
+set quadrant_nets [tree::split_regions $branch_net clk_smp_quadrant $trunk_master $quadrants \
+  [expr {$centre_x - 30.0}] [expr {$centre_y + 5.44}]]
+
+# clk_tx regions
+# The write side lies in the south channel and the rest of clk_tx above the
+# band. In one tree, leaf buffers of the channel's registers were placed
+# above the band, 1.1 mm from their sinks.
+set band_top 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax] / double($dbu))}]
+  }
+}
+set tx_net [[$block findBTerm clk_tx] getNet]
+set tx_box [[$block findBTerm clk_tx] getBBox]
+set tx_nets [tree::split_regions $tx_net clk_tx_region $trunk_master \
+  [list band -$far -$far $far $band_top above -$far $band_top $far $far] \
+  [expr {[$tx_box xMin] / double($dbu)}] [expr {[$tx_box yMax] / double($dbu) + 8.0}]]
+
+# pclk port
+# The APB registers lie over a millimetre from the pclk pin, a load the
+# port's driver cannot carry. A clkbuf_16 beside the pin takes it.
+set pclk_term [$block findBTerm pclk]
+set pclk_box [$pclk_term getBBox]
+set pclk_buffer [tree::add_buffer $trunk_master clk_pclk_port [$pclk_term getNet] \
+  [expr {[$pclk_box xMin] / double($dbu)}] [expr {[$pclk_box yMax] / double($dbu) + 8.0}]]
+tree::move_loads [lmap term [tree::loads [$pclk_term getNet]] {expr {[$term getInst] eq $pclk_buffer ? [continue] : $term}}] \
+  [tree::output_net $pclk_buffer]
+
+set region_buffers [concat [lmap net [concat $quadrant_nets $tx_nets] {[tree::driver $net] getInst}] $pclk_buffer]
 stage::connect_supplies
-set_dont_touch [get_cells [lmap inst [concat $trunk $branch] {$inst getName}]]
+set_dont_touch [get_cells [lmap inst [concat $trunk $branch $region_buffers] {$inst getName}]]
 estimate_parasitics -placement
 repair_design
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $views/npc_padding.tcl
 detailed_placement
-foreach inst [concat $trunk $branch] {
+foreach inst [concat $trunk $branch $region_buffers] {
   $inst setPlacementStatus FIRM
 }
 
-# trees below the trunk, the branch, the divided roots and the other pins
-# The builder also buffers long clock wires: leaf nets of the write side ran
-# along the south channel and reached the uplink flops with 0.6 ns
-# transitions at tt.
+# trees below the quadrants, the divided roots and the other pins
+# Clusters of up to 16 sinks within 70 um halve the builder's own choice of
+# 10, which saves a level, and keep a leaf net near 80 fF, about 0.1 ns of
+# transition at tt against the 0.15 ns limit.
 set gated {}
 foreach inst [$block getInsts] {
   if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_nets [concat [list [$branch_net getName] [$half_root getName] [$sym_root getName] \
-  [[[$block findBTerm clk_tx] getNet] getName] [[[$block findBTerm pclk] getNet] getName]] $gated]
+set tree_nets [concat [lmap net $quadrant_nets {$net getName}] [list [$half_root getName] [$sym_root getName]] \
+  [lmap net $tx_nets {$net getName}] [list [[tree::output_net $pclk_buffer] getName]] $gated]
 puts "clock: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_master \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none -dont_use_dummy_load -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 70 \
+  -apply_ndr none -dont_use_dummy_load -repair_clock_nets
 
 # forwarded clock onto the nearest clk_sym tree buffer
 set pin_box [[$block findBTerm clk_sym_out] getBBox]
@@ -160,11 +225,13 @@ tree::place_at $sym_out $pin_x [expr {$pin_y - 10.0}]
 puts [format "clock: clk_sym_out from %s, %.0f um from its pin" [$nearest getName] $distance]
 
 # sram clock pins
-# Each clock's SRAM pins are fed from its root: a clkbuf_16 beside the root
-# driver, then for each pin clkbuf_16 repeaters every repeater_step um and a
-# clkbuf_16 beside the pin. Once the timer sees the tree, small buffers ahead
-# of each pin's last stage bring it up to its clock's mean arrival.
-set repeater_step 800.0
+# Each pin gets a line of its own from its clock's root: a clkbuf_16 beside
+# the root driver feeds a clkbuf_16 for each line there, which drives
+# clkbuf_16 repeaters at most repeater_step um apart and a clkbuf_16 beside
+# the pin, about as many stages as the register tree below the root. One
+# buffer that drove all eight lines carried 450 fF in sign 1, and eight
+# line buffers on the test mux's output slowed clk_half by 0.16 ns.
+set repeater_step 700.0
 set sram_feeds {}
 set sram_roots [dict create]
 foreach {term root} $sram_clocks {
@@ -175,14 +242,15 @@ dict for {root_name terms} $sram_roots {
   set bterm [lindex [$root getBTerms] 0]
   if {$bterm ne ""} {
     set root_box [$bterm getBBox]
-    lassign [list [$root_box xMin] [expr {[$root_box yMax] + 10 * $dbu}]] root_x root_y
+    lassign [list [$root_box xMin] [expr {[$root_box yMax] + 12 * $dbu}]] root_x root_y
   } else {
     lassign [[[tree::driver $root] getInst] getLocation] root_x root_y
   }
   set root_x [expr {$root_x / double($dbu)}]
   set root_y [expr {$root_y / double($dbu)}]
   set label [string map {/ _} $root_name]
-  set shared [tree::add_buffer $trunk_master clk_sram_root_$label $root $root_x $root_y]
+  set shared [tree::add_buffer $trunk_master clk_sram_root_$label $root $root_x [expr {$root_y + 2.72}]]
+  set index 0
   foreach term $terms {
     set term_box [$term getBBox]
     set x [expr {([$term_box xMin] + [$term_box xMax]) / 2 / double($dbu)}]
@@ -190,8 +258,11 @@ dict for {root_name terms} $sram_roots {
     set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
     set name "[[$term getInst] getName]_[[$term getMTerm] getName]"
     set name clk_sram_[string map {. _ / _ [ _ ] _ \\ {}} $name]
-    set repeaters [expr {int($distance / $repeater_step)}]
-    set net [tree::output_net $shared]
+    set feed [tree::add_buffer $trunk_master ${name}_feed [tree::output_net $shared] \
+      [expr {$root_x + 12.0 * ($index % 4)}] [expr {$root_y + 2.72 * (2 + $index / 4)}]]
+    incr index
+    set repeaters [expr {max(0, int(ceil($distance / $repeater_step)) - 1)}]
+    set net [tree::output_net $feed]
     for {set step 1} {$step <= $repeaters} {incr step} {
       set fraction [expr {double($step) / ($repeaters + 1)}]
       set repeater [tree::add_buffer $trunk_master ${name}_repeater_$step $net \
@@ -211,11 +282,49 @@ checks::read_constraints $sdc $reports/sdc_read_clock_built.txt
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+set delay_master sky130_fd_sc_hd__clkdlybuf4s25_1
+set branch_delay_master sky130_fd_sc_hd__clkbuf_4
+
+# trees before balancing, kept apart for debugging the reports
+write_db $build/cts_trees.odb
+
+# quadrants and regions of one clock
+# The builder balances each tree on its own, so the trees of one clock can
+# differ by a buffer stage. Small buffers ahead of an early tree's buffer
+# bring its mean arrival up to the latest tree of its clock.
+foreach group [list $quadrant_nets $tx_nets] {
+  set sinks [dict create]
+  foreach net $group {
+    dict set sinks $net [tree::sink_pins $net]
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    set means [dict create]
+    dict for {net pins} $sinks {
+      dict set means $net [tree::mean_arrival $pins]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set early {}
+    dict for {net mean} $means {
+      puts [format "clock: %s at %.3f, latest tree %.3f" [$net getName] $mean $latest]
+      if {$mean < $latest - 0.1} {
+        lappend early $net
+      }
+    }
+    if {![llength $early]} break
+    foreach net $early {
+      set buffer [[tree::driver $net] getInst]
+      set input [$buffer findITerm A]
+      lassign [tree::location $buffer] x y
+      tree::insert_delay $branch_delay_master [$buffer getName]_delay [$input getNet] [list $input] \
+        $x [expr {$y + 2.72 * ($step + 1)}]
+    }
+    estimate_parasitics -placement
+  }
+}
+
 # delayed branch
 # Small clock buffers between the centre and the branch buffer bring the
 # mean clk_smp arrival up to the mean of the divided clocks at ss.
-set delay_master sky130_fd_sc_hd__clkdlybuf4s25_1
-set branch_delay_master sky130_fd_sc_hd__clkbuf_4
 proc divided_gap {} {
   set smp [mean_clock_arrival clk_smp ss]
   set half [mean_clock_arrival clk_half ss]
@@ -229,7 +338,7 @@ for {set step 0} {$step < 12} {incr step} {
   if {$gap < 0.1} break
   set in_net [[$branch findITerm A] getNet]
   tree::insert_delay $branch_delay_master clk_smp_branch_delay $in_net [list [$branch findITerm A]] \
-    [expr {$spine_x + 8.0}] [expr {$centre_y + 3.0 * ($step + 1)}]
+    [expr {$centre_x + 8.0}] [expr {$centre_y + 3.0 * ($step + 1)}]
   estimate_parasitics -placement
 }
 
@@ -279,7 +388,7 @@ for {set step 0} {$step < 12} {incr step} {
   puts [format "clock: clk_tx registers at %.3f, latest write port %.3f" $mean $latest_port]
   if {$mean > $latest_port - 0.35} break
   set loads [lmap term [tree::loads $tx_net] {
-    expr {[string match clk_sram_root_* [[$term getInst] getName]] ? [continue] : $term}
+    expr {[string match clk_sram_* [[$term getInst] getName]] ? [continue] : $term}
   }]
   set delay [tree::insert_delay $trunk_master clk_tx_delay $tx_net $loads \
     [expr {$tx_x / double($dbu)}] [expr {$tx_y / double($dbu) + 12.0 + 3.0 * $step}]]
@@ -331,7 +440,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Hold is repaired in the next stage, one corner a session.
 checks::read_constraints $sdc $reports/sdc_read_clock_built.txt
 unset_case_analysis [get_ports scan_en]
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+source $views/npc_padding.tcl
 detailed_placement
 estimate_parasitics -placement
 reports::timing $reports/timing_cts_before_repair.txt

@@ -145,9 +145,13 @@ pins::row notch_vertical $vertical_pin_layer $horizontal_pin_layer $corner_x [ex
   [concat [pins::bus res_i 12] [pins::bus res_q 12] res_valid]
 pins::row notch_horizontal $vertical_pin_layer $horizontal_pin_layer [expr {$corner_x + 70.0}] $corner_y $pin_pitch \
   [concat clk_sym_out [pins::bus status 32]]
+
+# clk_smp enters at the notch's inner corner, near the clock centre, and
+# 60 um from clk_sym_out, so that the two clocks do not run side by side
+pins::row notch_vertical $vertical_pin_layer $horizontal_pin_layer $corner_x [expr {$corner_y + 40.0}] $pin_pitch clk_smp
 pins::row south $vertical_pin_layer $horizontal_pin_layer $spine_x 0.0 $pin_pitch \
-  [concat [pins::bus scan_in 8] scan_en test_mode rst_n clk_smp clk_tx rst_tx_n tx_valid [pins::bus tx_sym 4] tx_ready [pins::bus scan_out 8]] \
-  clk_smp
+  [concat [pins::bus scan_in 8] scan_en test_mode rst_n clk_tx rst_tx_n tx_valid [pins::bus tx_sym 4] tx_ready [pins::bus scan_out 8]] \
+  clk_tx
 pins::row south $vertical_pin_layer $horizontal_pin_layer $apb_x 0.0 $pin_pitch \
   [concat [pins::bus paddr 12] psel penable pwrite presetn pclk [pins::bus pwdata 32] [pins::bus prdata 32] pready pslverr] \
   pclk
