@@ -166,13 +166,15 @@ check-chains-fault: $(BUILD)/scan.odb
 # checks of every landing: vectors, model, function, flow through global
 # placement and scan stitching, early sign-off on the placed database,
 # floorplan and chain faults
+# CI has the machine to itself, so its flow runs take 12 threads
+CI_THREADS := 12
 ci:
 	python3 scripts/gen_vectors.py --check
 	python3 -m pytest -q tests
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	$(MAKE) ci-flow
+	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
+	$(MAKE) ci-flow THREADS=$(CI_THREADS)
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
-	$(MAKE) check-floorplan-fault check-chains-fault
+	$(MAKE) check-floorplan-fault check-chains-fault THREADS=$(CI_THREADS)
 
 # unit map of the placed database, for the documents
 picture: $(BUILD)/place.odb
@@ -191,10 +193,11 @@ clock-figures: $(BUILD)/final.odb
 	done; done; exit $$status
 
 check-utilization: $(BUILD)/final.odb
-	DATABASE=$(BUILD)/final.odb FLOW_REPORT= OUT=$(CHECKS) $(OWN_OPENROAD) -log $(BUILD)/logs/check_utilization.log scripts/check_utilization.tcl
+	DATABASE=$(BUILD)/floorplan.odb FINAL=$(BUILD)/final.odb FLOW_REPORT= OUT=$(CHECKS) $(OWN_OPENROAD) -log $(BUILD)/logs/check_utilization.log scripts/check_utilization.tcl
 
-loop-latency:
+loop-latency: $(BUILD)/final.odb
 	OUT=$(CHECKS)/loop_latency python3 scripts/loop_latency.py
+	NETLIST=$(BUILD)/final.v OUT=$(CHECKS)/loop_latency python3 scripts/loop_latency.py
 
 scan-shift: $(BUILD)/final.odb
 	python3 scripts/scan_shift.py --netlist $(BUILD)/final.v --out $(CHECKS)/scan
@@ -219,7 +222,7 @@ endef
 
 own-check-faults: $(BUILD)/place.odb $(BUILD)/scan.odb
 	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/place.odb MODE=func CORNER=ss OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
-	$(call expect_failure,tests/faults/utilization/grown_logic.tcl,DATABASE=$(BUILD)/place.odb OUT=$(CHECKS)/fault FAULT=tests/faults/utilization/grown_logic.tcl $(OWN_OPENROAD) scripts/check_utilization.tcl)
+	$(call expect_failure,tests/faults/utilization/grown_logic.tcl,DATABASE=$(BUILD)/floorplan.odb FLOW_REPORT= OUT=$(CHECKS)/fault FAULT=tests/faults/utilization/grown_logic.tcl $(OWN_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect_failure,tests/faults/loop_latency/late_step.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/loop_latency/late_step.patch python3 scripts/loop_latency.py)
 	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(CHECKS)/fault_scan_cut)
 	$(call expect_failure,tests/faults/scan_shift/enable_stuck.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/enable_stuck.py --out $(CHECKS)/fault_scan_enable)
