@@ -200,6 +200,8 @@ namespace eval tree {
 
   # latest arrival of the rising clock edge at a pin, from the clock's edge
   proc arrival {pin} {
+    # the path iterator reads arrivals only once the search has run
+    sta::worst_slack_cmd max
     set latest ""
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
