@@ -160,6 +160,20 @@ set quadrants [list south_west -$far -$far $middle_x $middle_y south_east $middl
 set quadrant_nets [tree::split_regions $branch_net clk_smp_quadrant $trunk_master $quadrants \
   [expr {$centre_x - 30.0}] [expr {$centre_y + 5.44}]]
 
+# divided quadrants
+# One tree over each divided clock took four levels below the test mux, one
+# of them driving 18 leaves and 320 fF. Quadrants around the clock's own
+# sinks, each with a buffer beside the mux, take three.
+set divided_nets {}
+foreach root [list $half_root $sym_root] label {clk_half clk_sym} {
+  lassign [tree::centroid [tree::loads $root]] middle_x middle_y
+  lassign [tree::location [[tree::driver $root] getInst]] mux_x mux_y
+  set boxes [list south_west -$far -$far $middle_x $middle_y south_east $middle_x -$far $far $middle_y \
+    north_west -$far $middle_y $middle_x $far north_east $middle_x $middle_y $far $far]
+  dict set divided_nets $label [tree::split_regions $root ${label}_quadrant $trunk_master $boxes \
+    [expr {$mux_x - 30.0}] [expr {$mux_y + 8.16 + 2.72 * [llength $divided_nets]}]]
+}
+
 # clk_tx regions
 # The write side lies in the south channel and the rest of clk_tx above the
 # band. In one tree, leaf buffers of the channel's registers were placed
@@ -186,7 +200,8 @@ set pclk_buffer [tree::add_buffer $trunk_master clk_pclk_port [$pclk_term getNet
 tree::move_loads [lmap term [tree::loads [$pclk_term getNet]] {expr {[$term getInst] eq $pclk_buffer ? [continue] : $term}}] \
   [tree::output_net $pclk_buffer]
 
-set region_buffers [concat [lmap net [concat $quadrant_nets $tx_nets] {[tree::driver $net] getInst}] $pclk_buffer]
+set region_nets [concat $quadrant_nets [dict get $divided_nets clk_half] [dict get $divided_nets clk_sym] $tx_nets]
+set region_buffers [concat [lmap net $region_nets {[tree::driver $net] getInst}] $pclk_buffer]
 stage::connect_supplies
 set_dont_touch [get_cells [lmap inst [concat $trunk $branch $region_buffers] {$inst getName}]]
 estimate_parasitics -placement
@@ -207,8 +222,7 @@ foreach inst [$block getInsts] {
     lappend gated [[[$inst findITerm GCLK] getNet] getName]
   }
 }
-set tree_nets [concat [lmap net $quadrant_nets {$net getName}] [list [$half_root getName] [$sym_root getName]] \
-  [lmap net $tx_nets {$net getName}] [list [[tree::output_net $pclk_buffer] getName]] $gated]
+set tree_nets [concat [lmap net $region_nets {$net getName}] [list [[tree::output_net $pclk_buffer] getName]] $gated]
 puts "clock: trees on $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_master \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -228,10 +242,13 @@ puts [format "clock: clk_sym_out from %s, %.0f um from its pin" [$nearest getNam
 # Each pin gets a line of its own from its clock's root: a clkbuf_16 beside
 # the root driver feeds a clkbuf_16 for each line there, which drives
 # clkbuf_16 repeaters at most repeater_step um apart and a clkbuf_16 beside
-# the pin, about as many stages as the register tree below the root. One
+# the pin, about as many stages as the register tree below the root. A
+# clkbuf_16 stage costs about 0.8 ns/pF of load beyond its own 0.3 ns, so
+# repeaters 700 um apart made the far clk1 lines the latest clk_half pins.
+# One
 # buffer that drove all eight lines carried 450 fF in sign 1, and eight
 # line buffers on the test mux's output slowed clk_half by 0.16 ns.
-set repeater_step 700.0
+set repeater_step 1400.0
 set sram_feeds {}
 set sram_roots [dict create]
 foreach {term root} $sram_clocks {
@@ -292,7 +309,7 @@ write_db $build/cts_trees.odb
 # The builder balances each tree on its own, so the trees of one clock can
 # differ by a buffer stage. Small buffers ahead of an early tree's buffer
 # bring its mean arrival up to the latest tree of its clock.
-foreach group [list $quadrant_nets $tx_nets] {
+foreach group [list $quadrant_nets [dict get $divided_nets clk_half] [dict get $divided_nets clk_sym] $tx_nets] {
   set sinks [dict create]
   foreach net $group {
     dict set sinks $net [tree::sink_pins $net]
@@ -315,8 +332,10 @@ foreach group [list $quadrant_nets $tx_nets] {
       set buffer [[tree::driver $net] getInst]
       set input [$buffer findITerm A]
       lassign [tree::location $buffer] x y
+      unset_dont_touch [get_cells [$buffer getName]]
       tree::insert_delay $branch_delay_master [$buffer getName]_delay [$input getNet] [list $input] \
         $x [expr {$y + 2.72 * ($step + 1)}]
+      set_dont_touch [get_cells [$buffer getName]]
     }
     estimate_parasitics -placement
   }
