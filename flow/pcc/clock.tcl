@@ -160,6 +160,16 @@ set quadrants [list south_west -$far -$far $middle_x $middle_y south_east $middl
 set quadrant_nets [tree::split_regions $branch_net clk_smp_quadrant $trunk_master $quadrants \
   [expr {$centre_x - 30.0}] [expr {$centre_y + 5.44}]]
 
+# clock gates on the branch
+# A gate's registers hang one tree below the gate. Fed from a quadrant's
+# leaf, they were the latest clk_smp sinks by 0.3 ns, so the gate takes the
+# branch net and is delayed up to the mean afterwards.
+foreach inst [$block getInsts] {
+  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $quadrant_nets} {
+    tree::move_loads [list [$inst findITerm CLK]] $branch_net
+  }
+}
+
 # divided quadrants
 # One tree over each divided clock took four levels below the test mux, one
 # of them driving 18 leaves and 320 fF. Quadrants around the clock's own
@@ -308,22 +318,27 @@ write_db $build/cts_trees.odb
 # quadrants and regions of one clock
 # The builder balances each tree on its own, so the trees of one clock can
 # differ by a buffer stage. Small buffers ahead of an early tree's buffer
-# bring its mean arrival up to the latest tree of its clock.
+# bring its mean arrival up to the latest tree of its clock, as it was
+# before any delay. A target taken again after each step rose with every
+# delay, since one clkbuf_4 adds about 0.2 ns, and lifted clk_smp by 0.5 ns.
 foreach group [list $quadrant_nets [dict get $divided_nets clk_half] [dict get $divided_nets clk_sym] $tx_nets] {
   set sinks [dict create]
   foreach net $group {
     dict set sinks $net [tree::sink_pins $net]
   }
+  set latest ""
   for {set step 0} {$step < 8} {incr step} {
     set means [dict create]
     dict for {net pins} $sinks {
       dict set means $net [tree::mean_arrival $pins]
     }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    if {$latest eq ""} {
+      set latest [tcl::mathfunc::max {*}[dict values $means]]
+    }
     set early {}
     dict for {net mean} $means {
       puts [format "clock: %s at %.3f, latest tree %.3f" [$net getName] $mean $latest]
-      if {$mean < $latest - 0.1} {
+      if {$mean < $latest - 0.12} {
         lappend early $net
       }
     }
