@@ -30,8 +30,31 @@ namespace eval tree {
     set box [$best getBBox]
     set site [[$best getSite] getWidth]
     set column [expr {round(($target_x - [$box xMin]) / double($site))}]
+    set left [expr {[$box xMin] + $column * $site}]
+    set width [[$inst getMaster] getWidth]
+
+    # step east past taps and cells fixed before
+    set taken {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        lappend taken [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach span $taken {
+        lassign $span span_left span_right
+        if {$left < $span_right && $left + $width > $span_left} {
+          set left [expr {[$box xMin] + int(ceil(($span_right - [$box xMin]) / double($site))) * $site}]
+          set moved 1
+        }
+      }
+    }
     $inst setOrient [$best getOrient]
-    $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
+    $inst setLocation $left [$box yMin]
     $inst setPlacementStatus FIRM
   }
 
