@@ -248,6 +248,54 @@ lassign [tree::nearest_buffer $sym_root $pin_x $pin_y] nearest distance
 tree::place_at $sym_out $pin_x [expr {$pin_y - 10.0}]
 puts [format "clock: clk_sym_out from %s, %.0f um from its pin" [$nearest getName] $distance]
 
+# sinks left on branch points
+# The builder hangs a lone sink on the branch point above it, a level
+# ahead of its tree. Such registers led their clk_smp quadrant by 0.45 ns
+# and broke the skew and crossing limits, so they move to the nearest leaf
+# buffer of the same tree.
+set lifted 0
+foreach root [concat $region_nets [list [tree::output_net $pclk_buffer]] [lmap name $gated {$block findNet $name}]] {
+  set leaves {}
+  set early_sinks {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers 0
+    set sinks {}
+    foreach term [tree::loads $net] {
+      if {[string match *clkbuf* [[[$term getInst] getMaster] getName]]} {
+        incr buffers
+        lappend pending [tree::output_net [$term getInst]]
+      } else {
+        lappend sinks $term
+      }
+    }
+    if {!$buffers && [llength $sinks]} {
+      lappend leaves [[tree::driver $net] getInst]
+    } elseif {$buffers} {
+      lappend early_sinks {*}$sinks
+    }
+  }
+  foreach term $early_sinks {
+    lassign [tree::location [$term getInst]] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [tree::location $leaf] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    if {$nearest ne ""} {
+      tree::move_loads [list $term] [tree::output_net $nearest]
+      incr lifted
+    }
+  }
+}
+puts "clock: $lifted sinks moved from branch points to leaf buffers"
+
 # sram clock pins
 # Each pin gets a line of its own from its clock's root: a clkbuf_16 beside
 # the root driver feeds a clkbuf_16 for each line there, which drives
