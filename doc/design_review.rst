@@ -164,3 +164,62 @@ the finding. Bench runs are named by their plusargs (see the testbench page).
        packer and read latency (40 symbols).
      - ``test=buffer`` (DELAY 39 to 64 with the uplink at 21 Msym/s, residual
        bit-exact until the error shows)
+
+Clock plan change
+=================
+
+Run sign 1 measured 4.55 to 4.66 ns of clock insertion at ss against the
+specification's 3.5 ns, so the clock plan was changed: the clk_smp pin moves
+from the foot of the spine to the notch's vertical edge near its inner
+corner, and the clock centre moves to the centroid of the ``clk_half`` and
+``clk_sym`` registers, where the dividers and test muxes are fixed. The
+changed plan was read against the sign-1 extraction in the same way, and the
+findings below were shown by a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With the measured stage delays of sign 1 (0.4 ns a tree level, 0.8 ns
+       for the divider), four tree levels below the divided roots still give
+       about 4 ns, so moving the pin alone does not meet 3.5 ns.
+     - high
+     - Larger clusters (16 sinks, 70 um) and the divider, inverter and mux
+       fixed at the centre, so that legalization cannot stretch their nets.
+     - ``clock_insertion`` (own script) on the closing run
+   * - C2
+     - The clk_smp quadrants differ in sink count and distance, so one
+       delay ahead of the branch root cannot bring every quadrant within
+       0.5 ns of the divided clocks at the crossings.
+     - high
+     - Each quadrant and each ``clk_tx`` region gets delay buffers of its
+       own, to within 0.1 ns of the latest tree.
+     - ``clock_skew`` and ``crossings``
+   * - C3
+     - The far SRAM ``clk1`` line of ``clk_half`` runs over a millimetre
+       with repeaters 1,050 um apart and arrives late at the outer columns.
+     - medium
+     - Each SRAM clock pin has a feed of its own from the root driver with
+       repeaters at most 700 um apart.
+     - ``clock_skew`` (clk_half)
+   * - C4
+     - The ``clk_tx`` leaves of the south band and the rest form two trees of
+       different depth.
+     - medium
+     - The earlier tree is delayed to within 0.1 ns of the later one.
+     - ``clock_skew`` (clk_tx)
+   * - C5
+     - A clk_smp pin beside ``clk_sym_out`` runs the ADC clock next to the
+       forwarded clock at the top.
+     - low
+     - The clk_smp pin sits 40 um up the vertical edge, 48 um from
+       ``clk_sym_out``, so the two wires leave the block on different edges,
+       and the integration notes give the block's clock latency for the
+       top's own balancing.
+     - ``check-floorplan`` (pin sides), integration notes

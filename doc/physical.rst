@@ -136,10 +136,11 @@ its edge.
 Edge                        Pins, in order                      Position
 =========================== =================================== ===========================
 west                        smp_valid, smp_i, smp_q             centred at the notch's height
-notch, vertical edge        res_i, res_q, res_valid             centred 120 um above the corner
+notch, vertical edge        clk_smp                             40 um above the corner
+notch, vertical edge        res_i, res_q, res_valid             from 120 um above the corner
 notch, horizontal edge      clk_sym_out, status                 from 70 um east of the corner
-south, foot of the spine    scan_in, scan_en, test_mode, rst_n, clk_smp on the spine's centre
-                            clk_smp, clk_tx, rst_tx_n, tx_valid,
+south, foot of the spine    scan_in, scan_en, test_mode, rst_n, clk_tx on the spine's centre
+                            clk_tx, rst_tx_n, tx_valid,
                             tx_sym, tx_ready, scan_out
 south, below channel 3-4    paddr, psel, penable, pwrite,       pclk on the channel's centre
                             presetn, pclk, pwdata, prdata,
@@ -171,38 +172,37 @@ workload's activity.
 Clock insertion budget
 ======================
 
-clk_smp enters at the foot of the spine and runs 1.06 mm up it to the clock
-centre at the spine's top mouth, where the dividers, the test muxes and the
-root of every branch sit. A clkbuf_16 line costs 0.49 to 0.68 ns/mm at ss.
-The budget counts from the pin to the clock pin of the sink, at ss
-(1.60 V, 100 C), against the limit of 3.5 ns:
+The budget counts from the clk_smp pin to the clock pin of a register or
+macro, at ss (1.60 V, 100 C), against the specification's limit of 3.5 ns.
+It is derived from the stage delays of the extracted trees of run sign 1,
+not from the technology LEF's wire values, which gave about half of the
+routed wire capacitance. On those trees a clkbuf_16 stage cost about
+0.3 ns plus 0.8 ns/pF of load, and every tree level drove 140 to 230 fF,
+so each level cost 0.4 to 0.5 ns. Sign 1 had ten stages from the pin and
+measured 4.55 to 4.66 ns.
 
-========================= ================================ ==========
-Segment                   Basis                            Budget
-========================= ================================ ==========
-trunk                     1.06 mm at 0.6 ns/mm             0.65 ns
-divider                   flop clock-to-output, inverter   0.85 ns
-test mux                  mux2_2                           0.37 ns
-branch                    up to 1.5 mm at 0.6 ns/mm        0.90 ns
-leaf                      two buffer levels, local wire    0.40 ns
-total, divided clocks                                      3.17 ns
-========================= ================================ ==========
+The pin therefore enters at the notch's inner corner, 225 um from the clock
+centre, and the centre lies at the centroid of the ``clk_half`` and
+``clk_sym`` registers, the two trees that start late behind the dividers.
 
-clk_smp sinks other than the dividers take the same trunk, a matching delay
-of 1.22 ns in place of the divider and the mux, and the same branch and
-leaf, so the three clocks arrive within the 0.5 ns window at the crossing
-flops. The margin of 0.33 ns holds only if the logic of the three clocks
-stays within 1.5 mm of the clock centre. The budget is checked against the
-first trial tree.
+========================== ======================================= ==========
+Segment                    Basis (sign-1 extraction)               Budget
+========================== ======================================= ==========
+pin and one clkbuf_16      225 um and seven loads                  0.36 ns
+divider, dfxtp_4           clock-to-output, 20 fF beside it        0.85 ns
+inverter, clkinv_4         beside the mux                          0.10 ns
+test mux, mux2_8           quadrant buffers beside it              0.40 ns
+quadrant buffer            clkbuf_16 driving the wire out          0.30 ns
+three tree levels          16 sinks within 70 um a leaf            1.35 ns
+total, divided clocks                                              3.36 ns
+========================== ======================================= ==========
 
-The trees met it with placement parasitics (clock 5: insertion at most
-3.44 ns at ss), but on the routed and extracted database of run sign 1 the
-insertion is 4.55 to 4.66 ns at ss. The trunk, branch and tree buffers each
-drive 140 to 230 fF of routed wire, about twice what the technology LEF's
-wire values gave, and the path from the pin has ten buffer stages: two
-trunk stages, the branch delay, the branch root and six levels of the
-tree builder. The budget above is therefore missed by about 1 ns, and a
-tree with fewer, larger clusters and a shorter trunk is the next step.
+The clock stage judges the trees with wire RC correlated with extraction.
+On sign 1 that estimate was still about 0.3 ns below the extracted delays,
+so a tree must reach about 3.2 ns on the estimate. clk_smp sinks take the
+branch buffer and their quadrant's buffer in place of the divider, inverter
+and mux, and are delayed to the divided clocks' mean arrival, so the
+crossing flops stay within the 0.5 ns window.
 
 Scan chains
 ===========
@@ -229,58 +229,88 @@ Clock trees
 The clock stage builds the structure of the clock plan by script before the
 tree builder runs:
 
-* A clkbuf_16 trunk runs up the spine from the clk_smp pin, one stage every
-  600 um. The last trunk stage drives the wire into the clock centre at the
-  spine's top mouth, which is the early tap.
-* The early tap clocks the two divider flops, their reset synchronizer and
-  the clk_smp leg of each test mux. These cells are placed at the centre. The
-  divider flops, the inverters behind them and the muxes take strong cells of
-  the same function (dfxtp_4, clkinv_4, mux2_8), since they drive clock roots.
-* A clkbuf_16 at the centre is the root of the clk_smp branch, which takes
-  every other clk_smp sink.
-* The tree builder then builds trees below the branch root, the two test mux
-  outputs, the clk_tx and pclk pins and the clock gate's output, and nothing
-  above them.
-* Small clock buffers ahead of the branch root bring the mean clk_smp arrival
-  at ss to within 0.1 ns of the mean of clk_half and clk_sym.
+* A clkbuf_16 beside the clk_smp pin drives the wire to the clock centre,
+  with one more stage for every 900 um should the centre lie further away.
+* The centre holds the two divider flops, their reset synchronizer, the
+  inverters behind the dividers, the test muxes and the clk_smp branch
+  buffer. They take strong cells of the same function (dfxtp_4, clkinv_4,
+  mux2_8) and are fixed side by side, stepped past the tap cells, so that
+  legalization cannot pull them apart. In sign 1 the muxes were moved
+  300 um away and lost 0.4 ns.
+* The clk_smp branch sinks are split into four quadrants around their
+  centroid, and each of ``clk_half`` and ``clk_sym`` into four quadrants
+  around its own sinks. Each quadrant has a clkbuf_16 beside its root
+  driver. ``clk_tx`` is split into the write side in the south channel and
+  the rest, each with a clkbuf_16 beside the pin, so that leaf buffers of
+  the channel's registers are no longer placed above the band. A clkbuf_16
+  beside the pclk pin takes the APB registers off the port.
+* The clock gate of the equalizer weights hangs on the clk_smp branch net,
+  not on a quadrant leaf, since its registers lie one tree below it.
+* The tree builder then builds a tree below each quadrant and region
+  buffer and below the clock gate, with clusters of up to 16 sinks within
+  70 um. This keeps a leaf net near 80 fF, about 0.1 ns of transition at
+  tt against the 0.15 ns limit.
+* clkbuf_4 delays ahead of a quadrant's buffer bring its mean arrival up to
+  the latest quadrant of its clock as first built. Delays ahead of the
+  branch buffer bring the mean clk_smp arrival at ss to within 0.1 ns of
+  the mean of ``clk_half`` and ``clk_sym``, and delays ahead of the clock
+  gate bring its registers up to the clk_smp mean.
 * Delay cells on each test mux's clk_smp leg match the divider's
   clock-to-output, so that with test_mode high each divided tree starts within
   0.15 ns of its functional arrival (R8).
 * The SRAM clock pins stay out of the tree build, which would give the
-  macros a tree of their own over a millimetre long. Afterwards each pin gets
-  a clkbuf_16 beside it, fed from the nearest leaf buffer of its clock, or for
-  a pin over 400 um from every leaf from the first two levels of the tree
-  through clkbuf_16 repeaters every 400 um.
+  macros a tree of their own over a millimetre long. Each pin gets a line of
+  its own from its clock's root: a clkbuf_16 beside the root driver, one
+  for each line, clkbuf_16 repeaters at most 1,400 um apart and a clkbuf_16
+  beside the pin. That is about as many stages as a register below the same
+  root has. The write ports' ``clk_tx`` registers are delayed to within
+  0.35 ns of the latest write port.
 * clk_sym_out leaves from the clk_sym leaf buffer nearest its pin through the
   clkbuf_4 of the clock unit, placed beside the pin.
 
-The tree builder also buffers long clock wires. Setup is then repaired at
-ss with propagated clocks, after the SDC is read again so that the port
-budgets follow the tree. With both corners in one session the timer gave a
-divided clock the other corner's latency up to its divider, which showed
-hold misses of up to 2.9 ns at ff that do not exist, so hold is repaired one
-mode and corner a session, each on the result of the one before: func and
-shift at ff, then func and shift at ss. The shift sessions matter because
-the pin clocks are timed together in that mode and a scan flop checks hold
-on D whatever its enable, so the functional crossings from clk_tx and pclk
-need hold delay there (587 endpoints and 1,008 buffers at ff in clock 6).
+Setup is then repaired at ss with propagated clocks, after the SDC is read
+again so that the port budgets follow the tree. With both corners in one
+session the timer gave a divided clock the other corner's latency up to
+its divider, which showed hold misses of up to 2.9 ns at ff that do not
+exist, so hold is repaired one mode and corner a session, each on the
+result of the one before: func and shift at ff, then func and shift at ss.
+The shift sessions matter because the pin clocks are timed together in
+that mode and a scan flop checks hold on D whatever its enable, so the
+functional crossings from clk_tx and pclk need hold delay there.
 
 Routing
 =======
 
 Global routing uses the layer adjustments of the placement stage and at most
 20 congestion iterations. Slew, capacitance and setup are then repaired with
-global-route parasitics, and the changed nets are routed again
-incrementally, since the placement estimate left 11,800 pins over the
-0.5 ns transition limit and clk_smp 1.0 ns short once the wires were
-extracted (route 1). Antennas are repaired with a ratio margin of 30%.
-The SRAM view carries a gate area of 0.06 um2 on each input, so that nets
-that end on the macros are repaired too. Detailed routing runs on met1 to met4.
-Detailed routing moves wires away from the global routes that the first
-antenna repair judged, so the ECO stage checks the routed wires again and
-repairs and routes up to three more rounds. The finish stage adds fill cells
-and writes the final database, the DEF and the netlists, and ``flow/gds.py`` streams the GDS from the DEF with the kit's
-layer map and the cells' and SRAM's drawn layouts.
+global-route parasitics, with margins of 20% on slew and capacitance for
+the step to extraction, and the changed nets are routed again
+incrementally. Sign 1 showed SRAM dout1 nets that met the 27.6 fF limit on
+the global-route estimate at 31.6 fF once extracted. The functional
+constraints hold test_mode by case analysis, so the resizer would skip the
+test-mode nets (5.1 ns of transition in sign 1). Every design repair lifts
+that case analysis and sets it again afterwards.
+
+Antennas are repaired with layer jumpers first, at a ratio margin of 30%,
+and with diodes only where a net still breaks the rule, at 10%. In one pass
+at 30% with diodes, sign 1 took about 5,000 diodes, whose load put 3,700
+pins over the slew limit. Design repair runs again after the diodes. The
+SRAM view carries a gate area of 0.06 um2 on each input, so that nets that
+end on the macros are repaired too. Detailed routing runs on met1 to met4.
+Detailed routing moves wires away from the global routes that antenna
+repair judged, so the ECO stage checks the routed wires again and repairs
+and routes up to three more rounds. The finish stage adds fill cells and
+writes the final database, the DEF and the netlists, and ``flow/gds.py``
+streams the GDS from the DEF with the kit's layer map and the cells' and
+SRAM's drawn layouts.
+
+Every stage that legalizes reads a placement padding written by
+``flow/npc_pairs.py``. It reads the npc layer of every library cell from
+the kit's layout, finds the pairs whose abutment leaves npc shapes closer
+than 0.27 um (npc.2), and pads the less used cell of each pair by one site
+on that side. On the synthesized netlist it finds 18 pairs, among them
+o21ai_0 beside and2_0, the two markers of sign 1, and conb_1 beside
+o21ai_0 and and3_1.
 
 Flow
 ====
@@ -310,11 +340,13 @@ placement               constraints read (stops on a name that matches
                         repair_timing at ss and ff with ideal clocks,
                         global route, reports and picture
 scan                    chains stitched, lockup latches, port buffers
-clock                   trunk, early tap, branch, trees, balance, test
-                        legs, SRAM clock feeds, setup repair at ss
+clock                   pin buffer, fixed centre cells, quadrants and
+                        regions, trees, balance, test legs, SRAM clock
+                        lines, setup repair at ss
 hold                    hold repair: func and shift at ff, then at ss
 route                   global route, repair with its parasitics,
-                        antenna repair, detailed route
+                        antenna jumpers then diodes, repair again,
+                        detailed route
 eco                     antenna rounds on the routed wires
 final                   fill, final database, DEF and netlists; GDS
 handoff                 abstract LEF, Liberty and SPEF at ss and ff,
