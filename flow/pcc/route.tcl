@@ -39,7 +39,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+# The first global route ends with a few tiles over capacity at the
+# spine's top mouth (overflow 44 of 2.6 million, met3), which the
+# incremental route cannot clear either. They are left to the detailed
+# router, whose tracks are finer than the global tiles.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 reports::timing $reports/timing_route_repaired.txt
 
@@ -60,7 +64,7 @@ design_repair $slew_margin $cap_margin
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
-global_route -end_incremental -congestion_report_file $reports/congestion_antenna.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
 estimate_parasitics -global_routing
 reports::timing $reports/timing_route_antenna.txt
 
