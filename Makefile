@@ -166,13 +166,20 @@ check-chains-fault: $(BUILD)/scan.odb
 # checks of every landing: vectors, model, function, flow through global
 # placement and scan stitching, early sign-off on the placed database,
 # floorplan and chain faults
-# CI has the machine to itself, so its flow runs take 12 threads
-CI_THREADS := 12
+# CI has the machine to itself. Global placement is most of the flow's
+# time and uses few threads well, so the function checks run beside it,
+# four jobs against the flow's ten threads.
+CI_THREADS := 10
 ci:
 	python3 scripts/gen_vectors.py --check
 	python3 -m pytest -q tests
-	signoff run signoff/$(TOP).toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
-	$(MAKE) ci-flow THREADS=$(CI_THREADS)
+	@mkdir -p $(BUILD)/logs; status=0; \
+	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function \
+	  > $(BUILD)/logs/signoff_function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow THREADS=$(CI_THREADS) || status=1; \
+	wait $$function || status=1; \
+	cat $(BUILD)/logs/signoff_function.log; \
+	exit $$status
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
 	$(MAKE) check-floorplan-fault check-chains-fault THREADS=$(CI_THREADS)
 
