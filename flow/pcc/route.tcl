@@ -28,21 +28,23 @@ estimate_parasitics -global_routing
 reports::timing $reports/timing_route_global.txt
 
 # repair with global-route parasitics
+# The first global route ends with a few tiles over capacity at the
+# spine's top mouth (overflow 44 of 2.6 million, met3). The resizer's own
+# incremental routes stop on them (GRT-0232) unless congestion is allowed
+# for the whole incremental session, and the detailed router, whose tracks
+# are finer than the global tiles, takes them.
 # Slew, capacitance and setup are repaired on the routed estimate, which is
 # nearer the extracted wires than the placement estimate. The margins cover
 # the rest of the way to extraction: in sign 1, SRAM dout1 nets that met
 # the 27.6 fF limit here came to 31.6 fF. Changed nets are routed again
 # incrementally.
 global_route -start_incremental
+grt::set_allow_congestion 1
 design_repair $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
-# The first global route ends with a few tiles over capacity at the
-# spine's top mouth (overflow 44 of 2.6 million, met3), which the
-# incremental route cannot clear either. They are left to the detailed
-# router, whose tracks are finer than the global tiles.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 reports::timing $reports/timing_route_repaired.txt
@@ -60,6 +62,7 @@ stage::connect_supplies
 # design repair after the diodes
 estimate_parasitics -global_routing
 global_route -start_incremental
+grt::set_allow_congestion 1
 design_repair $slew_margin $cap_margin
 source $views/npc_padding.tcl
 detailed_placement
