@@ -19,9 +19,16 @@ proc design_repair {slew_margin cap_margin} {
 }
 
 # global route
+# With the placement's 10% derate on met3 and met4, a few tiles at the
+# spine's top mouth stayed over capacity by one track (overflow 44), and
+# every incremental route of the repairs then ran the congestion
+# iterations again, for minutes a net. Half that derate on the two upper
+# layers, which are 14% and 9% used, clears them.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
 tee -file $reports/global_route_final.txt \
   "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose -congestion_report_file $reports/congestion_final.rpt"
 estimate_parasitics -global_routing
