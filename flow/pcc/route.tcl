@@ -19,16 +19,9 @@ proc design_repair {slew_margin cap_margin} {
 }
 
 # global route
-# With the placement's 10% derate on met3 and met4, a few tiles at the
-# spine's top mouth stayed over capacity by one track (overflow 44), and
-# every incremental route of the repairs then ran the congestion
-# iterations again, for minutes a net. Half that derate on the two upper
-# layers, which are 14% and 9% used, clears them.
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
 tee -file $reports/global_route_final.txt \
   "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose -congestion_report_file $reports/congestion_final.rpt"
 estimate_parasitics -global_routing
@@ -38,8 +31,10 @@ reports::timing $reports/timing_route_global.txt
 # The first global route ends with a few tiles over capacity at the
 # spine's top mouth (overflow 44 of 2.6 million, met3). The resizer's own
 # incremental routes stop on them (GRT-0232) unless congestion is allowed
-# for the whole incremental session, and the detailed router, whose tracks
-# are finer than the global tiles, takes them.
+# for the whole incremental session, and with congestion allowed each of
+# them runs the congestion iterations again, minutes a net. The session
+# therefore allows congestion with no extra iterations, and the detailed
+# router, whose tracks are finer than the global tiles, takes the tiles.
 # Slew, capacitance and setup are repaired on the routed estimate, which is
 # nearer the extracted wires than the placement estimate. The margins cover
 # the rest of the way to extraction: in sign 1, SRAM dout1 nets that met
@@ -47,6 +42,7 @@ reports::timing $reports/timing_route_global.txt
 # incrementally.
 global_route -start_incremental
 grt::set_allow_congestion 1
+grt::set_congestion_iterations 0
 design_repair $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 source $views/npc_padding.tcl
@@ -70,6 +66,7 @@ stage::connect_supplies
 estimate_parasitics -global_routing
 global_route -start_incremental
 grt::set_allow_congestion 1
+grt::set_congestion_iterations 0
 design_repair $slew_margin $cap_margin
 source $views/npc_padding.tcl
 detailed_placement
