@@ -22,58 +22,49 @@ proc design_repair {slew_margin cap_margin} {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -file $reports/global_route_final.txt \
-  "global_route -congestion_iterations $congestion_iterations -allow_congestion -verbose -congestion_report_file $reports/congestion_final.rpt"
-estimate_parasitics -global_routing
-reports::timing $reports/timing_route_global.txt
+proc route_globally {report} {
+  tee -file $::reports/global_route_$report.txt \
+    "global_route -congestion_iterations $::congestion_iterations -allow_congestion -verbose -congestion_report_file $::reports/congestion_$report.rpt"
+  estimate_parasitics -global_routing
+  reports::timing $::reports/timing_route_$report.txt
+}
+route_globally global
 
-# repair with global-route parasitics
-# The first global route ends with a few tiles over capacity at the
-# spine's top mouth (overflow 44 of 2.6 million, met3). The resizer's own
-# incremental routes stop on them (GRT-0232) unless congestion is allowed
-# for the whole incremental session, and with congestion allowed each of
-# them runs the congestion iterations again, minutes a net. The session
-# therefore allows congestion with no extra iterations, and the detailed
-# router, whose tracks are finer than the global tiles, takes the tiles.
-# Slew, capacitance and setup are repaired on the routed estimate, which is
-# nearer the extracted wires than the placement estimate. The margins cover
-# the rest of the way to extraction: in sign 1, SRAM dout1 nets that met
-# the 27.6 fF limit here came to 31.6 fF. Changed nets are routed again
-# incrementally.
-global_route -start_incremental
-grt::set_allow_congestion 1
-grt::set_congestion_iterations 0
+# repair on the correlated estimate
+# The global route ends with a few tiles over capacity at the spine's top
+# mouth (overflow 44 of 2.6 million, met3). Repair in an incremental
+# routing session stopped on them (GRT-0232), and with congestion allowed
+# it routed every repaired net again through the congestion passes, for
+# minutes a net. Slew, capacitance and setup are therefore repaired on the
+# placement estimate with wire RC correlated with extraction, and the block
+# is routed globally again afterwards. The margins cover the step to
+# extraction: in sign 1, SRAM dout1 nets that met the 27.6 fF limit on an
+# estimate came to 31.6 fF.
+estimate_parasitics -placement
 design_repair $slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
-estimate_parasitics -global_routing
-reports::timing $reports/timing_route_repaired.txt
+route_globally repaired
 
 # antennas
 # Layer changes first, diodes only where a net still breaks the rule. The
 # SRAM view carries a gate area on its inputs, so nets that end on the
 # macros are repaired too. In one pass at a 30% margin, sign 1 took about
 # 5,000 diodes, whose load put 3,700 pins over the slew limit.
-repair_antennas -jumper_only -iterations 3 -ratio_margin $jumper_margin
-repair_antennas -diode_only -iterations 3 -ratio_margin $diode_margin
+repair_antennas -jumper_only -iterations 3 -ratio_margin $jumper_margin -allow_congestion
+repair_antennas -diode_only -iterations 3 -ratio_margin $diode_margin -allow_congestion
 check_placement -verbose
 stage::connect_supplies
 
 # design repair after the diodes
-estimate_parasitics -global_routing
-global_route -start_incremental
-grt::set_allow_congestion 1
-grt::set_congestion_iterations 0
+estimate_parasitics -placement
 design_repair $slew_margin $cap_margin
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_antenna.rpt
-estimate_parasitics -global_routing
-reports::timing $reports/timing_route_antenna.txt
+route_globally antenna
 
 # detailed route
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 6}]
