@@ -282,11 +282,17 @@ Routing
 =======
 
 Global routing uses the layer adjustments of the placement stage and at most
-20 congestion iterations. Slew, capacitance and setup are then repaired with
-global-route parasitics, with margins of 20% on slew and capacitance for
-the step to extraction, and the changed nets are routed again
-incrementally. Sign 1 showed SRAM dout1 nets that met the 27.6 fF limit on
-the global-route estimate at 31.6 fF once extracted. The functional
+20 congestion iterations. It ends with a few tiles one track over capacity
+at the spine's top mouth (overflow 38 to 44 of 2.6 million resources,
+met3), which the detailed router takes. Slew, capacitance and setup are
+repaired on the placement estimate with wire RC correlated with
+extraction, with margins of 20% on slew and capacitance for the step to
+extraction, and the block is routed globally again after each repair.
+Sign 1 repaired in an incremental routing session on global-route
+parasitics, but with overflowing tiles that session stops (GRT-0232), or,
+with congestion allowed, routes every repaired net again through the
+congestion passes. Sign 1 also showed SRAM dout1 nets that met the
+27.6 fF limit on an estimate at 31.6 fF once extracted. The functional
 constraints hold test_mode by case analysis, so the resizer would skip the
 test-mode nets (5.1 ns of transition in sign 1). Every design repair lifts
 that case analysis and sets it again afterwards.
