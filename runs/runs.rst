@@ -202,3 +202,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 2 (npc.2)
      - 638,866
      - signoff_first
+   * - sign 2 (clean clone of 467aacc, clock and route rerun to cae1f30)
+     - whole sign-off run
+     - 47,870 (synthesis)
+     - -1.455 (func ss)
+     - -10.42
+     - met
+     - 37 (global), 0 (router)
+     - 0
+     -
+     - clock_redesign, route_congestion

@@ -17,27 +17,41 @@ demodulator.
 
 ## Status
 
-The design is **not signed off**. Run sign 1 of `runs/runs.rst`, a whole
-`signoff run signoff/pcc.toml -D build=build/pcc_e --record` on the database
-that commit efdfe2b builds (its placement is place 7's, kept across edits
-to report procedures that the placement stage does not call), passed every
-check but three: drc (2
-markers), clocks (clock-pin slew at tt on the write side) and electrical
-(slew and capacitance). It ended SIGNOFF FAIL only because the pending list
-of that time still held rows for checks that then passed, which the command
-asks to remove; they are gone from `signoff/pending`, which now lists those
-three checks and the project's own misses with their figures and causes. The RTL is frozen
-at commit 8af24f6 (the carry-save equalizer); later RTL changes need a
-reason from a report, a review or a failing test, recorded in their commit.
+The design is **not signed off**. Run sign 2 is a clean clone of commit
+467aacc built with `make signoff THREADS=8`, whose clock and route stages
+were rerun from their changed scripts up to commit cae1f30
+(runs/clock_redesign.rst, runs/route_congestion.rst). Its sign-off run
+passed lock, design, size, structure, bench, equiv, crossings, coverage,
+parasitics, corners, placement, antenna, grid, gatesim, constrained,
+exceptions, sdc, macros, power, routing, mutants, ir, rtl and lvs. It
+ended SIGNOFF FAIL: slack failed (setup -1.455 ns at func ss on 48 APB
+endpoints), drc passed its rules (no npc.2 marker) and failed only on its
+pending row, now removed, and faults failed because the delayed-SRAM-clock
+fault's clean command already fails; electrical (1,948 slew pins at ss, 2
+capacitance pins) and clocks (201 ps on 4 clk_tx pins at tt) stay open. The
+own clock script on its extraction gives 3.53 ns (clk_smp), 3.43 ns
+(clk_half) and 3.09 ns (clk_sym) of insertion at ss, against 4.55 to
+4.66 ns in sign 1, with clk_smp skew and the crossing spread at 0.655 ns.
+The other own checks had not finished when this README was written. `signoff/pending` lists every open item with its figure.
+The hand-off views of release 1.0 are not built from sign 2 yet, and 1.0
+is not released.
+
+Run sign 1 (commit efdfe2b) passed every check but drc (2 npc.2 markers),
+clocks (686 ps clock-pin slew at tt) and electrical (3,692 slew pins). The
+RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
+changes need a reason from a report, a review or a failing test, recorded
+in their commit.
 
 Closed: specification, reference model, RTL, testbench, scan chains with
-lockup latches, the clock structure of the plan, routing on met1 to met4,
-antenna repair, GDS, setup and hold at ss, tt and ff in both modes,
-equivalence, LVS, crossings, power and IR drop. Open: DRC (npc.2 at two
-cell abutments), clock insertion above 3.5 ns, skew of clk_half and clk_tx
-at ss, clock-pin slew at tt on the write side, slew on 3,692 pins at ss,
-utilization 0.07 points over the project's bar, and the carrier loop
-latency run on a gate netlist.
+lockup latches, routing on met1 to met4, antennas, equivalence, LVS,
+crossings, power and IR drop, hold at every corner, and in sign 2 DRC through the npc
+padding rule, the electrical repair after antenna repair and a clock
+distribution whose clock-stage estimate meets insertion and skew. Open:
+setup at func ss (sign 2), slew on 1,948 pins, clock-pin slew on 4 clk_tx
+pins at tt, clk_smp insertion (3.53 ns) and skew, the crossing spread, utilization and gate-level loop
+latency on the sign-2 database, the hand-off views and release 1.0, and CI
+near 20 minutes (the function checks now run beside the flow). The table
+gives sign 1 unless a row names sign 2.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
@@ -47,22 +61,22 @@ latency run on a gate netlist.
 | Line and branch coverage | 90% | 98.7% and 98.5% | sign 1 |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign 1 |
 | Logic cells (planned 37,000, ceiling 74,000) | | 45,203 at EQ_TAPS = 2 | sign 1, size |
-| Worst setup slack, func ss / tt / ff | 0 | +0.115 / +4.49 / +4.88 ns | sign 1 |
+| Worst setup slack, func ss / tt / ff | 0 | +0.115 / +4.49 / +4.88 ns; sign 2: -1.455 ns at ss | sign 1, sign 2 slack |
 | Worst setup slack, shift ss / tt / ff | 0 | +2.18 / +6.92 / +8.85 ns | sign 1 |
 | Worst hold slack, func ss / tt / ff | 0 | +0.239 / +0.108 / +0.033 ns | sign 1 |
 | Worst hold slack, shift ss / tt / ff | 0 | +0.264 / +0.104 / +0.045 ns | sign 1 |
-| Slew, capacitance, fanout (SDC 0.5 ns) | none over | 3,692 / 6 / 0 pins at ss | sign 1, electrical (open) |
-| Clock-pin slew at tt | 150 ps | 686 ps, 71 clk_tx pins | sign 1, clocks (open) |
-| Clock insertion at ss / ff (own script) | 3.5 ns | 4.55 to 4.66 / 1.70 ns | sign 1 database |
-| Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.45 / 0.21 ns | sign 1 database |
-| Skew within each clock at ss / ff | 0.6 ns | 0.82 (clk_tx), 0.68 (clk_half) / 0.39 ns | sign 1 database |
+| Slew, capacitance, fanout (SDC 0.5 ns) | none over | 3,692 / 6 / 0 pins at ss; sign 2: 1,948 / 2 / 0 | sign 1, sign 2 electrical (open) |
+| Clock-pin slew at tt | 150 ps | 686 ps, 71 clk_tx pins; sign 2: 201 ps, 4 pins | sign 1, sign 2 clocks (open) |
+| Clock insertion at ss / ff (own script) | 3.5 ns | sign 2: 3.53 / 3.43 / 3.09 ns (clk_smp / clk_half / clk_sym), ff 1.30 ns | sign 2 database |
+| Crossing-flop arrivals at ss / ff | within 0.5 ns | sign 2: 0.655 / 0.25 ns | sign 2 database |
+| Skew within each clock at ss / ff | 0.6 ns | sign 2: 0.655 (clk_smp), 0.54 (clk_tx), 0.40 (clk_half) / 0.24 ns | sign 2 database |
 | Carrier loop latency | 16 clk_smp cycles | 16 at 12 of 12 injections (RTL) | `make loop-latency` |
 | Scan shift, 8 chains | no error | 598 flops each, 0 errors | `make scan-shift`, final netlist |
 | Four-state reset simulation | no unknown control output | 0 unknown events in 4 runs | `make four-state` |
 | Static IR drop | 3% per rail | 0.06% (1.1 mV) | sign 1, ir |
 | Power at the workload, ss | | 113.1 mW (64.0 mW the SRAMs, est.) | sign 1, power |
 | Routed wire length, router violations | 0 violations | 3.17 m, 0 | sign 1, routing |
-| DRC, LVS, antennas | clean | 2 npc.2 markers, clean, clean | sign 1 |
+| DRC, LVS, antennas | clean | sign 2: clean, clean, clean | sign 2 |
 | Die, core, cell area | | 7.43 mm2 box, 6.07 mm2 L core, 0.639 mm2 cells | sign 1, placement |
 | Utilization on the L (project bar 49%) | starts at 45% | 45.2% floorplan, 47.8% placed, 49.07% final | own script |
 
