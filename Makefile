@@ -238,18 +238,46 @@ own-check-faults: $(BUILD)/place.odb $(BUILD)/scan.odb
 # the whole sign-off: every stage to GDS, the command, then the own checks
 signoff: $(BUILD)/final.gds
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	signoff run signoff/$(TOP).toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# hand-off views: GDS, abstract LEF, Liberty and SPEF at ss and ff, netlist,
-# and the constraints of both modes
+# hand-off views of the final database: GDS, abstract LEF, netlists, SPEF
+# and Liberty at ss, tt and ff, and the stand-alone constraints of both modes
 HANDOFF := $(BUILD)/handoff
+VIEW_OPENROAD := THREADS=4 openroad -no_init -threads 4 -exit
+.PHONY: check-views check-views-fault
+
 handoff: $(BUILD)/final.gds
-	CORNER=ss $(OPENROAD) -log $(BUILD)/logs/handoff_ss.log flow/pcc/handoff.tcl
-	CORNER=ff $(OPENROAD) -log $(BUILD)/logs/handoff_ff.log flow/pcc/handoff.tcl
-	cp $(BUILD)/final.gds $(HANDOFF)/pcc.gds
-	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(HANDOFF)/
+	@mkdir -p $(HANDOFF) $(BUILD)/logs
+	@for mode in model func shift; do \
+	  log=$(BUILD)/logs/handoff_sdc_$$mode.log; \
+	  MODE=$$mode OUT=$(HANDOFF) $(VIEW_OPENROAD) -log $$log flow/handoff_sdc.tcl > /dev/null || { tail -3 $$log; exit 1; }; \
+	  tail -1 $$log; \
+	done
+	@for corner in ss tt ff; do \
+	  log=$(BUILD)/logs/handoff_$$corner.log; \
+	  CORNER=$$corner $(VIEW_OPENROAD) -log $$log flow/pcc/handoff.tcl > /dev/null || { tail -3 $$log; exit 1; }; \
+	  grep '^handoff: wrote' $$log; \
+	done
+	cp $(BUILD)/final.gds $(HANDOFF)/$(TOP).gds
+	@$(MAKE) --no-print-directory check-views
+
+# the abstract and the slow model held to the final database
+check-views:
+	@status=0; \
+	$(VIEW_OPENROAD) -log $(BUILD)/logs/check_lef.log scripts/check_lef.tcl > /dev/null || status=1; \
+	grep '^check_lef: \|^FAIL' $(BUILD)/logs/check_lef.log || status=1; \
+	OUT=$(CHECKS) $(VIEW_OPENROAD) -log $(BUILD)/logs/check_liberty.log scripts/check_liberty.tcl > /dev/null || status=1; \
+	grep '^check_liberty: \|^FAIL' $(BUILD)/logs/check_liberty.log || status=1; \
+	exit $$status
+
+check-views-fault:
+	@mkdir -p $(CHECKS)/fault_views
+	$(call expect_failure,tests/faults/views/covered_notch.tcl,tclsh tests/faults/views/covered_notch.tcl $(HANDOFF)/$(TOP).lef $(CHECKS)/fault_views/$(TOP).lef && LEF=$(CHECKS)/fault_views/$(TOP).lef $(VIEW_OPENROAD) scripts/check_lef.tcl)
+	$(call expect_failure,tests/faults/views/mean_arrival_left.tcl,tclsh tests/faults/views/mean_arrival_left.tcl constraints/$(TOP)_func.sdc $(CHECKS)/fault_views/$(TOP)_func.sdc && SOURCE=$(CHECKS)/fault_views/$(TOP)_func.sdc MODE=func OUT=$(CHECKS)/fault_views $(VIEW_OPENROAD) flow/handoff_sdc.tcl)
+	$(call expect_failure,tests/faults/views/late_residual.tcl,tclsh tests/faults/views/late_residual.tcl $(HANDOFF)/$(TOP)_ss.lib $(CHECKS)/fault_views/$(TOP)_ss.lib && LIBERTY=$(CHECKS)/fault_views/$(TOP)_ss.lib OUT=$(CHECKS)/fault_views $(VIEW_OPENROAD) scripts/check_liberty.tcl)
 
 # routed layout for the documents
 picture-final: $(BUILD)/final.gds

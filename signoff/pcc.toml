@@ -127,3 +127,34 @@ name = "sram_off_grid"
 build = "env DATABASE=$build/place.odb FAULT=tests/faults/sram_off_grid.tcl openroad -no_init -exit tests/faults/plant.tcl"
 command = "env DATABASE=$build/place.odb BUILD=$build openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
 says = "above the 6.9 um grid"
+
+[[fault]]
+name = "covered_notch"
+build = "tclsh tests/faults/views/covered_notch.tcl $build/handoff/pcc.lef $build/handoff/pcc.lef"
+command = "env BUILD=$build THREADS=4 openroad -no_init -threads 4 -exit scripts/check_lef.tcl"
+says = "is not the die's outline"
+release = true
+
+[[fault]]
+name = "mean_arrival_left"
+build = "tclsh tests/faults/views/mean_arrival_left.tcl constraints/pcc_func.sdc constraints/pcc_func.sdc"
+command = "env MODE=func OUT=$build/checks/fault_sdc BUILD=$build THREADS=4 openroad -no_init -threads 4 -exit flow/handoff_sdc.tcl"
+says = "'mean_clock_arrival' is left in"
+release = true
+
+[[fault]]
+name = "late_residual"
+build = "tclsh tests/faults/views/late_residual.tcl $build/handoff/pcc_ss.lib $build/handoff/pcc_ss.lib"
+command = "env BUILD=$build OUT=$build/checks/fault_liberty THREADS=4 openroad -no_init -threads 4 -exit scripts/check_liberty.tcl"
+says = "res_valid rise: output from the rising edge of clk_smp"
+needs = ["$build/handoff/pcc_ss.spef"]
+release = true
+
+# committed hand-off views, each equal to the one that make handoff builds
+[[rebuilt]]
+committed = "views/pcc.lef"
+built = "$build/handoff/pcc.lef"
+
+[[rebuilt]]
+committed = "views/pcc_*.lib"
+built = "$build/handoff/pcc_*.lib"
