@@ -33,8 +33,11 @@ own clock script on its extraction gives 3.53 ns (clk_smp), 3.43 ns
 (clk_half) and 3.09 ns (clk_sym) of insertion at ss, against 4.55 to
 4.66 ns in sign 1, with clk_smp skew and the crossing spread at 0.655 ns.
 The other own checks had not finished when this README was written. `signoff/pending` lists every open item with its figure.
-The hand-off views of release 1.0 are not built from sign 2 yet, and 1.0
-is not released.
+`make handoff` built the hand-off views from the sign-2 database (GDS,
+abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, stand-alone
+constraints of both modes). The LEF and Liberty views are committed under
+`views/`, and both view checks passed. The integration notes are not
+updated to sign 2, and 1.0 is not released.
 
 Run sign 1 (commit efdfe2b) passed every check but drc (2 npc.2 markers),
 clocks (686 ps clock-pin slew at tt) and electrical (3,692 slew pins). The
