@@ -20,6 +20,13 @@ set insertion_limit 3.5
 set crossing_limit 0.5
 set skew_limit 0.6
 
+# A fault that damages one tree is judged on that tree alone (JUDGE lists
+# the clocks). The other figures are still written, marked as not judged.
+set judged [setting JUDGE ""]
+proc judged {clock} {
+  return [expr {$::judged eq "" || $clock in $::judged}]
+}
+
 set failures {}
 proc fail {message} {
   lappend ::failures $message
@@ -302,12 +309,12 @@ dict for {clock root} $roots {
   puts $handle [format "%-10s %6s %10s %10s %8s  %s" "" "" "" "" "" $low_pin]
   if {$clock in $core} {
     puts [format "FIGURE clock_insertion_%s_%s %.3f" $prefix $clock $high]
-    if {$high > $insertion_limit} {
+    if {$high > $insertion_limit && [judged $clock]} {
       fail [format "%s insertion %.3f ns at %s, limit %.1f ns" $clock $high $high_pin $insertion_limit]
     }
   }
   puts [format "FIGURE clock_skew_%s_%s %.3f" $prefix $clock $skew]
-  if {$skew > $skew_limit} {
+  if {$skew > $skew_limit && [judged $clock]} {
     fail [format "%s skew %.3f ns (%s %.3f, %s %.3f), limit %.1f ns" $clock $skew $high_pin $high $low_pin $low $skew_limit]
   }
 }
@@ -334,7 +341,7 @@ if {$count} {
   puts $handle [format "  latest   %.3f ns  %s" $high $high_pin]
   puts $handle [format "  spread   %.3f ns" $window]
   puts [format "FIGURE clock_crossing_arrival_%s %.3f" $prefix $window]
-  if {$window > $crossing_limit} {
+  if {$window > $crossing_limit && $judged eq ""} {
     fail [format "crossing flops arrive %.3f ns apart (%s %.3f, %s %.3f), limit %.1f ns" $window $high_pin $high $low_pin $low $crossing_limit]
   }
 } else {
@@ -342,6 +349,9 @@ if {$count} {
 }
 
 puts $handle ""
+if {$judged ne ""} {
+  puts $handle "Judged: $judged only. Every other figure above is written but not judged."
+}
 if {[llength $failures]} {
   puts $handle "Result: FAIL"
   foreach message $failures {
@@ -357,4 +367,8 @@ if {[llength $failures]} {
   puts "FAIL: clock_figures $mode $corner: [llength $failures] targets missed"
   exit 1
 }
-puts "clock_figures $mode $corner: every target met"
+if {$judged ne ""} {
+  puts "clock_figures $mode $corner: every target of $judged met, the others not judged"
+} else {
+  puts "clock_figures $mode $corner: every target met"
+}

@@ -98,9 +98,10 @@ says = "not within"
 
 [[fault]]
 name = "delayed_sram_clock"
-build = "env DATABASE=$build/place.odb FAULT=tests/faults/clock/delayed_sram_clock.tcl openroad -no_init -exit tests/faults/plant.tcl"
-command = "env DATABASE=$build/place.odb MODE=func CORNER=ss OUT=$build/checks/fault_clock BUILD=$build openroad -no_init -threads 4 -exit scripts/clock_figures.tcl"
+build = "env DATABASE=$build/final.odb FAULT=tests/faults/clock/delayed_sram_clock.tcl openroad -no_init -exit tests/faults/plant.tcl"
+command = "env DATABASE=$build/final.odb MODE=func CORNER=ss JUDGE=clk_half OUT=$build/checks/fault_clock BUILD=$build openroad -no_init -threads 4 -exit scripts/clock_figures.tcl"
 says = "clk_half skew"
+needs = ["$build/final.odb"]
 
 [[fault]]
 name = "cut_link"
