@@ -16,7 +16,7 @@ SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
 CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
 ROUTE_TCL := $(COMMON_TCL) flow/pcc/route.tcl
-ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl
+ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl flow/pcc/extract.tcl
 FINISH_TCL := $(COMMON_TCL) flow/pcc/finish.tcl
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 LEF_FILES := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -227,8 +227,8 @@ define expect_failure
 	echo "$(1): rejected ($$expected)"
 endef
 
-own-check-faults: $(BUILD)/place.odb $(BUILD)/scan.odb
-	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/place.odb MODE=func CORNER=ss OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
+own-check-faults: $(BUILD)/final.odb $(BUILD)/scan.odb
+	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/final.odb MODE=func CORNER=ss JUDGE=clk_half OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
 	$(call expect_failure,tests/faults/utilization/grown_logic.tcl,DATABASE=$(BUILD)/floorplan.odb FLOW_REPORT= OUT=$(CHECKS)/fault FAULT=tests/faults/utilization/grown_logic.tcl $(OWN_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect_failure,tests/faults/loop_latency/late_step.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/loop_latency/late_step.patch python3 scripts/loop_latency.py)
 	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(CHECKS)/fault_scan_cut)
