@@ -303,9 +303,28 @@ at 30% with diodes, sign 1 took about 5,000 diodes, whose load put 3,700
 pins over the slew limit. Design repair runs again after the diodes. The
 SRAM view carries a gate area of 0.06 um2 on each input, so that nets that
 end on the macros are repaired too. Detailed routing runs on met1 to met4.
+The estimate misses the resistance of routed detours, so the ECO stage
+repairs the routed block on its extraction. The SPEF is written in an
+OpenROAD session of its own, because the extractor rewrites the database's
+wires and left diagonal pieces into the SRAM pins on which the detailed
+router stopped (DRT-1010). Unchanged nets keep their extracted parasitics,
+and changed nets fall back to the correlated estimate. Chains of clkbuf_1
+repeaters on failing paths are removed first. They grow behind cells that
+exceed the route stage's slew target even unloaded (a222oi_1 gives
+0.44 ns against 0.4 ns), one repeater for each design repair. Design repair
+then runs with margins of 10% and splits nets longer than 500 um, and setup
+repair with a margin of 0.1 ns sizes, swaps pins, clones and removes
+buffers. Rebuffering is left out, because without a global route in the
+session it crashes. Unchanged cells are locked while the new and resized
+ones are legalized, the wires of every changed net are removed, and those
+nets are routed globally in an incremental session and then in detail.
+That session takes up only the nets that have guides when it opens, so
+each net that the repair created is destroyed and made again inside it.
+The stage fails if any signal net of two or more pins is left without
+wires.
 Detailed routing moves wires away from the global routes that antenna
-repair judged, so the ECO stage checks the routed wires again and repairs
-and routes up to three more rounds. The finish stage adds fill cells and
+repair judged, so the stage then checks the antennas again and repairs and
+routes up to three more rounds. The finish stage adds fill cells and
 writes the final database, the DEF and the netlists, and ``flow/gds.py``
 streams the GDS from the DEF with the kit's layer map and the cells' and
 SRAM's drawn layouts.
@@ -353,9 +372,11 @@ hold                    hold repair: func and shift at ff, then at ss
 route                   global route, repair with its parasitics,
                         antenna jumpers then diodes, repair again,
                         detailed route
-eco                     antenna rounds on the routed wires
+eco                     extraction in its own session, slew,
+                        capacitance and setup repair on it, incremental
+                        routing of the changed nets, antenna rounds
 final                   fill, final database, DEF and netlists; GDS
-handoff                 abstract LEF, Liberty and SPEF at ss and ff,
+handoff                 abstract LEF, Liberty and SPEF at ss, tt and ff,
                         netlist, constraints of both modes
 ======================= ===================================================
 

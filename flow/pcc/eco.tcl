@@ -151,12 +151,32 @@ foreach inst [$block getInsts] {
     dict set moved $name 1
   }
 }
-# Each changed net is disconnected from one pin and connected again, so
-# that the incremental global route takes it up, and its wires are removed.
+# The incremental global route knows only the nets that have guides when
+# it starts. Each new net is therefore made again inside the session (in
+# run sign 3 the 645 nets of new repeaters were left without any route),
+# and each changed net is disconnected from one pin and connected again.
+# The wires of changed nets are removed.
 global_route -start_incremental
 set rerouted 0
 dict for {name names} $pins_after {
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names}]
+  if {![dict exists $pins_before $name]} {
+    set net [$block findNet $name]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    foreach term [concat $iterms $bterms] {
+      $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    foreach term [concat $iterms $bterms] {
+      $term connect $net
+    }
+    incr rerouted
+    continue
+  }
+  set changed [expr {[dict get $pins_before $name] ne $names}]
   if {!$changed} {
     foreach pin $names {
       if {[dict exists $moved [file dirname $pin]]} {
@@ -194,6 +214,19 @@ while {[set count [check_antennas -report_file $reports/antenna_eco_$round.txt]]
   incr round
 }
 puts "eco: antenna check after $round rounds, $count nets"
+
+# every signal net with two or more pins has wires
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  puts "eco: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+  exit 1
+}
 
 stage::save $build/eco.odb
 extracted_timing after $build/eco.odb
