@@ -208,7 +208,9 @@ detailed_route -output_drc $reports/eco_drc_timing.rpt -verbose 1
 set round 0
 while {[set count [check_antennas -report_file $reports/antenna_eco_$round.txt]] > 0 && $round < 3} {
   puts "eco: antenna round $round, $count nets"
-  repair_antennas
+  # Without -allow_congestion the repair saves the guides at the spine's
+  # mouth as congested, and detailed routing then refuses them (DRT-0352).
+  repair_antennas -allow_congestion
   stage::connect_supplies
   detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1
   incr round
