@@ -212,3 +212,33 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      -
      - clock_redesign, route_congestion
+   * - eco 3 to 5 (sign-2 route database, repair on the extraction)
+     - ECO stage (try 2 stopped on DRT-1010)
+     - 47,870 (synthesis)
+     - -0.656 (try 3), -0.064 (try 4, own extraction, optimistic)
+     - -0.68, -0.06
+     - +0.022 (shift ff, try 4)
+     - 0 (router)
+     -
+     -
+     - eco_extracted
+   * - sign 3 (ECO try 4, commit a74869f)
+     - sign-off run, stopped before drc, lvs and faults once routing failed (645 open nets)
+     - 47,870 (synthesis)
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+     - eco_extracted
+   * - clock 7 (third insertion attempt)
+     - clock stage only, not taken into the flow
+     - 47,870 (synthesis)
+     - -0.09 (estimate)
+     -
+     - not run
+     -
+     -
+     -
+     - clock_attempt_3
