@@ -242,3 +242,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - clock_attempt_3
+   * - sign 4 (sign-2 route database, ECO to GDS at c2a8e9b)
+     - whole sign-off run, SIGNOFF OPEN
+     - 47,870 (synthesis)
+     - -0.868 (func ss)
+     - -2.374
+     - +0.016
+     - 0 (router), 0 open nets
+     - 0
+     - 652,692
+     - eco_extracted

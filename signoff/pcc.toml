@@ -95,6 +95,7 @@ name = "grown_logic"
 build = "env DATABASE=$build/floorplan.odb FAULT=tests/faults/utilization/grown_logic.tcl openroad -no_init -exit tests/faults/plant.tcl"
 command = "env DATABASE=$build/floorplan.odb FLOW_REPORT= OUT=$build/checks/fault_utilization BUILD=$build openroad -no_init -threads 4 -exit scripts/check_utilization.tcl"
 says = "not within"
+needs = ["$build/floorplan.odb"]
 
 [[fault]]
 name = "delayed_sram_clock"
@@ -122,12 +123,14 @@ name = "sram_flipped"
 build = "env DATABASE=$build/place.odb FAULT=tests/faults/sram_flipped.tcl openroad -no_init -exit tests/faults/plant.tcl"
 command = "env DATABASE=$build/place.odb BUILD=$build openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
 says = "column 3 needs MY"
+needs = ["$build/place.odb"]
 
 [[fault]]
 name = "sram_off_grid"
 build = "env DATABASE=$build/place.odb FAULT=tests/faults/sram_off_grid.tcl openroad -no_init -exit tests/faults/plant.tcl"
 command = "env DATABASE=$build/place.odb BUILD=$build openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl"
 says = "above the 6.9 um grid"
+needs = ["$build/place.odb"]
 
 [[fault]]
 name = "covered_notch"
