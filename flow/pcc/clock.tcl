@@ -296,6 +296,68 @@ foreach root [concat $region_nets [list [tree::output_net $pclk_buffer]] [lmap n
 }
 puts "clock: $lifted sinks moved from branch points to leaf buffers"
 
+# far clk_tx sinks
+# The builder left four write-side registers on a leaf 530 um away, in the
+# region above the band that it did not cluster, and their clock pins read
+# 192 ps of transition at tt against 150 ps in run sign 4. Sinks more than
+# far_sink_distance um from their leaf buffer take a buffer of the leaf's
+# kind of their own, fed from the leaf's input net, so they stay at the
+# leaf's level. Far sinks of one leaf within that distance of each other
+# share one such buffer.
+set far_sink_distance 140.0
+set far_buffers 0
+foreach root $tx_nets {
+  set pending [list $root]
+  set leaves {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set buffers 0
+    foreach term [tree::loads $net] {
+      if {[string match *clkbuf* [[[$term getInst] getMaster] getName]]} {
+        incr buffers
+        lappend pending [tree::output_net [$term getInst]]
+      }
+    }
+    if {!$buffers && $net ne $root} {
+      lappend leaves [[tree::driver $net] getInst]
+    }
+  }
+  foreach leaf $leaves {
+    lassign [tree::location $leaf] leaf_x leaf_y
+    set far_terms {}
+    foreach term [tree::loads [tree::output_net $leaf]] {
+      lassign [tree::location [$term getInst]] x y
+      if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_sink_distance} {
+        lappend far_terms $term
+      }
+    }
+    set group 0
+    while {[llength $far_terms]} {
+      lassign [tree::location [[lindex $far_terms 0] getInst]] seed_x seed_y
+      set near {}
+      set rest {}
+      foreach term $far_terms {
+        lassign [tree::location [$term getInst]] x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_sink_distance} {
+          lappend near $term
+        } else {
+          lappend rest $term
+        }
+      }
+      set far_terms $rest
+      lassign [tree::centroid $near] x y
+      set buffer [tree::add_buffer [[$leaf getMaster] getName] [$leaf getName]_far_$group \
+        [[$leaf findITerm A] getNet] $x $y]
+      tree::move_loads $near [tree::output_net $buffer]
+      puts [format "clock: %d sinks of %s moved to %s at %.0f %.0f" [llength $near] [$leaf getName] [$buffer getName] $x $y]
+      incr group
+      incr far_buffers
+    }
+  }
+}
+puts "clock: $far_buffers leaf buffers for far clk_tx sinks"
+
 # sram clock pins
 # Each pin gets a line of its own from its clock's root: a clkbuf_16 beside
 # the root driver feeds a clkbuf_16 for each line there, which drives
