@@ -18,6 +18,15 @@ proc design_repair {slew_margin cap_margin} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# The slew margin of this stage's design repair. At the project's 20%
+# (target 0.4 ns) an a222oi_1, which gives 0.44 ns at ss even unloaded,
+# can never meet it: each design repair put one more clkbuf_1 behind such a
+# cell, and the sign-2 route database held 866 of these chained repeaters,
+# 22 of them (5 ns) on the worst APB read path of run sign 4. A 10% margin
+# (0.45 ns) lies above that floor; the ECO stage repairs what the
+# extraction then shows.
+set route_slew_margin 10
+
 # global route
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -41,7 +50,7 @@ route_globally global
 # extraction: in sign 1, SRAM dout1 nets that met the 27.6 fF limit on an
 # estimate came to 31.6 fF.
 estimate_parasitics -placement
-design_repair $slew_margin $cap_margin
+design_repair $route_slew_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 source $views/npc_padding.tcl
 detailed_placement
@@ -60,7 +69,7 @@ stage::connect_supplies
 
 # design repair after the diodes
 estimate_parasitics -placement
-design_repair $slew_margin $cap_margin
+design_repair $route_slew_margin $cap_margin
 source $views/npc_padding.tcl
 detailed_placement
 stage::connect_supplies
