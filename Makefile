@@ -117,11 +117,20 @@ $(BUILD)/route.odb: $(BUILD)/digest/route
 	/usr/bin/time -f 'route %e s' -o $(BUILD)/logs/route.time $(OPENROAD) -log $(BUILD)/logs/route.log flow/pcc/route.tcl
 
 # scripted fixes on the routed database
+# two repair rounds, one session each: round:source:target:last
+ECO_SESSIONS := 0:route:eco_round0:0 1:eco_round0:eco:1
+
 $(BUILD)/digest/eco: FORCE | $(BUILD)/route.odb
-	$(call digest,$(ECO_TCL) $(BUILD)/route.odb)
+	$(call digest,$(ECO_TCL) $(BUILD)/route.odb,$(ECO_SESSIONS))
 
 $(BUILD)/eco.odb: $(BUILD)/digest/eco
-	/usr/bin/time -f 'eco %e s' -o $(BUILD)/logs/eco.time $(OPENROAD) -log $(BUILD)/logs/eco.log flow/pcc/eco.tcl
+	@for session in $(ECO_SESSIONS); do \
+	  IFS=: read round source target last <<< "$$session"; \
+	  echo "eco round $$round, $$source to $$target"; \
+	  ECO_ROUND=$$round ECO_SOURCE=$$source ECO_TARGET=$$target ECO_LAST=$$last \
+	    /usr/bin/time -f "eco round $$round %e s" -o $(BUILD)/logs/eco_$$round.time \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_$$round.log flow/pcc/eco.tcl > /dev/null || exit 1; \
+	done
 
 $(BUILD)/digest/final: FORCE | $(BUILD)/eco.odb
 	$(call digest,$(FINISH_TCL) $(BUILD)/eco.odb)
@@ -228,7 +237,7 @@ define expect_failure
 endef
 
 own-check-faults: $(BUILD)/final.odb $(BUILD)/scan.odb
-	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/final.odb MODE=func CORNER=ss JUDGE=clk_half OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
+	$(call expect_failure,tests/faults/clock/delayed_sram_clock.tcl,DATABASE=$(BUILD)/final.odb MODE=func CORNER=ss JUDGE=clk_half:skew OUT=$(CHECKS)/fault FAULT=tests/faults/clock/delayed_sram_clock.tcl $(OWN_OPENROAD) scripts/clock_figures.tcl)
 	$(call expect_failure,tests/faults/utilization/grown_logic.tcl,DATABASE=$(BUILD)/floorplan.odb FLOW_REPORT= OUT=$(CHECKS)/fault FAULT=tests/faults/utilization/grown_logic.tcl $(OWN_OPENROAD) scripts/check_utilization.tcl)
 	$(call expect_failure,tests/faults/loop_latency/late_step.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/loop_latency/late_step.patch python3 scripts/loop_latency.py)
 	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(CHECKS)/fault_scan_cut)

@@ -267,6 +267,11 @@ tree builder runs:
   0.35 ns of the latest write port.
 * clk_sym_out leaves from the clk_sym leaf buffer nearest its pin through the
   clkbuf_4 of the clock unit, placed beside the pin.
+* A clk_tx sink more than 140 um from its leaf buffer gets a buffer of the
+  leaf's kind of its own, fed from the leaf's input net, and far sinks of one
+  leaf within 140 um of each other share it. The builder left four write-side
+  registers on a leaf 530 um away, whose clock pins read 192 ps of transition
+  at tt against the 150 ps limit.
 
 Setup is then repaired at ss with propagated clocks, after the SDC is read
 again so that the port budgets follow the tree. With both corners in one
@@ -286,8 +291,11 @@ Global routing uses the layer adjustments of the placement stage and at most
 at the spine's top mouth (overflow 38 to 44 of 2.6 million resources,
 met3), which the detailed router takes. Slew, capacitance and setup are
 repaired on the placement estimate with wire RC correlated with
-extraction, with margins of 20% on slew and capacitance for the step to
-extraction, and the block is routed globally again after each repair.
+extraction, with margins of 10% on slew and 20% on capacitance for the step
+to extraction, and the block is routed globally again after each repair.
+An a222oi_1 has no stronger twin and gives 0.40 ns at ss into 2.3 fF, so
+at a 20% margin (0.4 ns) design repair strung clkbuf_1 repeaters behind it,
+and the sign-2 route database held 866 of them.
 Sign 1 repaired in an incremental routing session on global-route
 parasitics, but with overflowing tiles that session stops (GRT-0232), or,
 with congestion allowed, routes every repaired net again through the
@@ -308,20 +316,26 @@ repairs the routed block on its extraction. The SPEF is written in an
 OpenROAD session of its own, because the extractor rewrites the database's
 wires and left diagonal pieces into the SRAM pins on which the detailed
 router stopped (DRT-1010). Unchanged nets keep their extracted parasitics,
-and changed nets fall back to the correlated estimate. Chains of clkbuf_1
-repeaters on failing paths are removed first. They grow behind cells that
-exceed the route stage's slew target even unloaded (a222oi_1 gives
-0.44 ns against 0.4 ns), one repeater for each design repair. Design repair
-then runs with margins of 10% and splits nets longer than 500 um, and setup
-repair with a margin of 0.1 ns sizes, swaps pins, clones and removes
-buffers. Rebuffering is left out, because without a global route in the
+and changed nets fall back to the correlated estimate. Every chain of
+clkbuf_1 repeaters left by the earlier repairs is removed first, and each
+chain that design repair strings again is cut back to its first repeater,
+which isolates the load. Design repair
+then runs with margins of 10%, and setup repair with a margin of 0.1 ns
+sizes, swaps pins, clones and removes buffers. Nets are not split by
+length, since the incremental route takes the new pieces of a split net
+around the full channel 3-4 through the spine (3.5 mm of wire between
+pins 364 um apart). Rebuffering is left out, because without a global route in the
 session it crashes. Unchanged cells are locked while the new and resized
 ones are legalized, the wires of every changed net are removed, and those
 nets are routed globally in an incremental session and then in detail.
 That session takes up only the nets that have guides when it opens, so
 each net that the repair created is destroyed and made again inside it.
-The stage fails if any signal net of two or more pins is left without
-wires.
+A second round, in a session of its own, repeats the extraction and the
+repair on the first round's routed wires, since the nets that a round
+changes are judged on the estimate and some of their wires take detours at
+the spine's mouth. In one session the second round's setup repair stopped
+on signal 11. The stage fails if any signal net of two or more pins is
+left without wires.
 Detailed routing moves wires away from the global routes that antenna
 repair judged, so the stage then checks the antennas again and repairs and
 routes up to three more rounds. The finish stage adds fill cells and
@@ -372,9 +386,10 @@ hold                    hold repair: func and shift at ff, then at ss
 route                   global route, repair with its parasitics,
                         antenna jumpers then diodes, repair again,
                         detailed route
-eco                     extraction in its own session, slew,
-                        capacitance and setup repair on it, incremental
-                        routing of the changed nets, antenna rounds
+eco                     two rounds of extraction in its own session,
+                        slew, capacitance and setup repair on it and
+                        incremental routing of the changed nets; antenna
+                        rounds
 final                   fill, final database, DEF and netlists; GDS
 handoff                 abstract LEF, Liberty and SPEF at ss, tt and ff,
                         netlist, constraints of both modes

@@ -1,7 +1,15 @@
 source flow/pcc/setup.tcl
 source flow/lib/reports.tcl
 
-stage::open $build/route.odb $views ss
+# Each repair round runs in a session of its own. In one session, the
+# second round's setup repair stopped on signal 11 after the first round's
+# incremental routing.
+set round $::env(ECO_ROUND)
+set source $build/$::env(ECO_SOURCE).odb
+set target $build/$::env(ECO_TARGET).odb
+set last_round [expr {$::env(ECO_LAST) eq "1"}]
+
+stage::open $source $views ss
 set reports $build/reports
 stage::wire_model $signal_layers $clock_layers 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -51,9 +59,9 @@ proc cell_states {block} {
 
 # Test-mode nets are hidden from the resizer by the SDC's case analysis, so
 # design repair runs with it lifted (as in the route stage).
-proc design_repair {slew_margin cap_margin max_wire_length} {
+proc design_repair {slew_margin cap_margin} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   set_case_analysis 0 [get_ports test_mode]
 }
 
@@ -73,17 +81,33 @@ proc chained_repeater {inst} {
   return 0
 }
 
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# the chained repeater that the output of inst drives, or ""
+proc chain_next {inst} {
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    set other [$iterm getInst]
+    if {$other ne $inst && ![$iterm isOutputSignal] && [chained_repeater $other]} {
+      return $other
+    }
+  }
+  return ""
+}
+
 # repair on the extracted wires
 # The route stage repairs on the placement estimate, because the global
 # route keeps a few tiles over capacity at the spine's mouth. Sign 2 then
 # read -1.46 ns of setup and 1,948 slew pins on the extraction. Here the
 # routed block is extracted, unchanged nets keep their extracted parasitics
 # and only nets that the repair touches fall back to the calibrated estimate.
-estimate_parasitics -placement
-extracted_timing before $build/route.odb
-set pins_before [net_pins $block]
-set cells_before [cell_states $block]
-
+#
 # The margins cover the estimate of the nets that change. Rebuffering is
 # left out: on a routed database without a global route in the session it
 # stops in makeBufferedNetGroute (signal 11), and inside an incremental
@@ -92,130 +116,170 @@ set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.1
 
-# repeater chains on failing paths
-# The route stage repairs with a 20% slew margin, below the 0.44 ns that an
-# a222oi_1 gives even unloaded. Each design repair then put one more clkbuf_1
-# behind it, and sign 2's worst APB read path carried 22 of them (5 ns).
-# Chains on paths that fail setup here are removed before the repair.
-set chain_buffers {}
-foreach path [find_timing_paths -sort_by_slack -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  foreach point [get_property $path points] {
-    set pin [get_full_name [get_property $point pin]]
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst ne "NULL" && [chained_repeater $inst]} {
-      dict set chain_buffers [$inst getName] 1
+# Nets are not split by length. Run sign 4 and one try here split every net
+# over 500 um (532 of them), and the incremental route took their new
+# pieces around the full channel 3-4 through the spine: net39562 ran 3,525 um
+# between pins 364 um apart, with 3.1 ns of slew at its load. Without the
+# split the try ended with setup met and a worst slew of 1.75 ns against
+# 3.33 ns.
+
+# Repair rounds. The nets that a round changes are judged on the estimate,
+# and their routed wires can take detours at the spine's mouth: in run
+# sign 4, one round left 637 slew pins at ss behind its own repeaters
+# (wire40139/A 3.79 ns). A second round repairs them on the extraction of
+# the first round's wires.
+estimate_parasitics -placement
+extracted_timing round$round $source
+set repair [expr {$round == 0 || [sta::worst_slack_cmd max] < 0 || [sta::max_slew_violation_count] > 0 \
+  || [sta::max_capacitance_violation_count] > 0}]
+if {!$repair} {
+  puts "eco: round $round not needed"
+}
+if {$repair} {
+  set pins_before [net_pins $block]
+  set cells_before [cell_states $block]
+
+  # repeater chains
+  # Design repair strings clkbuf_1 repeaters behind an a222oi_1 (below).
+  # Sign 4 removed only the chains on failing paths and kept one on the
+  # worst path after repair, so every chain is removed before design repair
+  # puts back what the slew needs.
+  set chain_buffers {}
+  foreach inst [$block getInsts] {
+    if {[chained_repeater $inst]} {
+      lappend chain_buffers [$inst getName]
     }
   }
-}
-puts "eco: [dict size $chain_buffers] chained repeaters on failing paths removed"
-if {[dict size $chain_buffers]} {
-  remove_buffers {*}[dict keys $chain_buffers]
-}
-
-# Long nets are split by length, because the estimate that design repair
-# judges by misses the resistance of the routed detours: in sign 2 a 1 mm
-# net behind a buf_16 read 1.97 ns of slew on the extraction.
-set eco_max_wire_length 500
-design_repair $eco_slew_margin $eco_cap_margin $eco_max_wire_length
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
-reports::timing $reports/timing_eco_repaired.txt
-
-# Only new and resized cells move in legalization. Every other placed cell
-# is locked, so its wires stay valid.
-set locked {}
-dict for {name state} $cells_before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} continue
-  lassign $state master location status
-  if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  puts "eco: round $round, [llength $chain_buffers] chained repeaters removed"
+  if {[llength $chain_buffers]} {
+    remove_buffers {*}$chain_buffers
   }
-}
-source $views/npc_padding.tcl
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-stage::connect_supplies
 
-# wires of changed nets
-set pins_after [net_pins $block]
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  lassign [dict get $cells_before $name] master location
-  if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
-    dict set moved $name 1
-  }
-}
-# The incremental global route knows only the nets that have guides when
-# it starts. Each new net is therefore made again inside the session (in
-# run sign 3 the 645 nets of new repeaters were left without any route),
-# and each changed net is disconnected from one pin and connected again.
-# The wires of changed nets are removed.
-global_route -start_incremental
-set rerouted 0
-dict for {name names} $pins_after {
-  if {![dict exists $pins_before $name]} {
-    set net [$block findNet $name]
-    set iterms [$net getITerms]
-    set bterms [$net getBTerms]
-    set type [$net getSigType]
-    foreach term [concat $iterms $bterms] {
-      $term disconnect
+  design_repair $eco_slew_margin $eco_cap_margin
+
+  # An a222oi_1 gives 0.44 ns at ss into 3.3 fF and has no stronger twin, so
+  # design repair can bring its pin below the margin's target only by
+  # shedding load it cannot shed, and strings clkbuf_1 repeaters behind it:
+  # one try's first round left 25 in a row (4.2 ns) on an APB read path.
+  # Each chain is cut back to its first repeater, which isolates the load,
+  # and the cell then meets the design's 0.5 ns limit.
+  set chain_tails {}
+  foreach inst [$block getInsts] {
+    if {![chained_repeater $inst]} continue
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if {$driver ne "" && [chained_repeater $driver]} continue
+    set next [chain_next $inst]
+    while {$next ne ""} {
+      lappend chain_tails [$next getName]
+      set next [chain_next $next]
     }
-    odb::dbNet_destroy $net
-    set net [odb::dbNet_create $block $name]
-    $net setSigType $type
-    foreach term [concat $iterms $bterms] {
-      $term connect $net
-    }
-    incr rerouted
-    continue
   }
-  set changed [expr {[dict get $pins_before $name] ne $names}]
-  if {!$changed} {
-    foreach pin $names {
-      if {[dict exists $moved [file dirname $pin]]} {
-        set changed 1
-        break
+  puts "eco: round $round, [llength $chain_tails] repeaters cut from chains after design repair"
+  if {[llength $chain_tails]} {
+    remove_buffers {*}$chain_tails
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering
+  reports::timing $reports/timing_eco_repaired_$round.txt
+
+  # Only new and resized cells move in legalization. Every other placed cell
+  # is locked, so its wires stay valid.
+  set locked {}
+  dict for {name state} $cells_before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    lassign $state master location status
+    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $views/npc_padding.tcl
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  stage::connect_supplies
+
+  # wires of changed nets
+  set pins_after [net_pins $block]
+  set moved {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} continue
+    lassign [dict get $cells_before $name] master location
+    if {[[$inst getMaster] getName] ne $master || [$inst getLocation] ne $location} {
+      dict set moved $name 1
+    }
+  }
+  # The incremental global route knows only the nets that have guides when
+  # it starts. Each new net is therefore made again inside the session (in
+  # run sign 3 the 645 nets of new repeaters were left without any route),
+  # and each changed net is disconnected from one pin and connected again.
+  # The wires of changed nets are removed.
+  global_route -start_incremental
+  set rerouted 0
+  dict for {name names} $pins_after {
+    if {![dict exists $pins_before $name]} {
+      set net [$block findNet $name]
+      set iterms [$net getITerms]
+      set bterms [$net getBTerms]
+      set type [$net getSigType]
+      foreach term [concat $iterms $bterms] {
+        $term disconnect
+      }
+      odb::dbNet_destroy $net
+      set net [odb::dbNet_create $block $name]
+      $net setSigType $type
+      foreach term [concat $iterms $bterms] {
+        $term connect $net
+      }
+      incr rerouted
+      continue
+    }
+    set changed [expr {[dict get $pins_before $name] ne $names}]
+    if {!$changed} {
+      foreach pin $names {
+        if {[dict exists $moved [file dirname $pin]]} {
+          set changed 1
+          break
+        }
       }
     }
+    if {!$changed} continue
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  if {!$changed} continue
-  set net [$block findNet $name]
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
+  puts "eco: round $round, [dict size $moved] cells moved or resized, $rerouted nets to route again"
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_$round.rpt
+  detailed_route -output_drc $reports/eco_drc_timing_$round.rpt -verbose 1
 }
-puts "eco: [dict size $moved] cells moved or resized, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
-detailed_route -output_drc $reports/eco_drc_timing.rpt -verbose 1
 
 # antennas on the routed wires
 # Detailed routing moves wires away from the global routes that the first
 # repair judged, so some nets break the rule again. Each round adds diodes
-# and routes the changed nets.
-set round 0
-while {[set count [check_antennas -report_file $reports/antenna_eco_$round.txt]] > 0 && $round < 3} {
-  puts "eco: antenna round $round, $count nets"
-  # Without -allow_congestion the repair saves the guides at the spine's
-  # mouth as congested, and detailed routing then refuses them (DRT-0352).
-  repair_antennas -allow_congestion
-  stage::connect_supplies
-  detailed_route -output_drc $reports/eco_drc_$round.rpt -verbose 1
-  incr round
+# and routes the changed nets. They run once, after the last repair round.
+if {$last_round} {
+  set antenna_round 0
+  while {[set count [check_antennas -report_file $reports/antenna_eco_$antenna_round.txt]] > 0 && $antenna_round < 3} {
+    puts "eco: antenna round $antenna_round, $count nets"
+    # Without -allow_congestion the repair saves the guides at the spine's
+    # mouth as congested, and detailed routing then refuses them (DRT-0352).
+    repair_antennas -allow_congestion
+    stage::connect_supplies
+    detailed_route -output_drc $reports/eco_drc_$antenna_round.rpt -verbose 1
+    incr antenna_round
+  }
+  puts "eco: antenna check after $antenna_round rounds, $count nets"
 }
-puts "eco: antenna check after $round rounds, $count nets"
 
 # every signal net with two or more pins has wires
 set unrouted {}
@@ -230,5 +294,7 @@ if {[llength $unrouted]} {
   exit 1
 }
 
-stage::save $build/eco.odb
-extracted_timing after $build/eco.odb
+stage::save $target
+if {$last_round} {
+  extracted_timing after $target
+}

@@ -18,13 +18,13 @@ proc design_repair {slew_margin cap_margin} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
-# The slew margin of this stage's design repair. At the project's 20%
-# (target 0.4 ns) an a222oi_1, which gives 0.44 ns at ss even unloaded,
-# can never meet it: each design repair put one more clkbuf_1 behind such a
-# cell, and the sign-2 route database held 866 of these chained repeaters,
-# 22 of them (5 ns) on the worst APB read path of run sign 4. A 10% margin
-# (0.45 ns) lies above that floor; the ECO stage repairs what the
-# extraction then shows.
+# The slew margin of this stage's design repair. An a222oi_1 has no
+# stronger twin and gives 0.40 ns at ss into 2.3 fF, so at the project's
+# 20% (target 0.4 ns) it could meet the target only by shedding load it
+# cannot shed. Design repair then strung clkbuf_1 repeaters behind it, and
+# the sign-2 route database held 866 of them, 22 in a row (5 ns) on the
+# worst APB read path of run sign 4. At 10% (0.45 ns) 122 were left; the
+# ECO stage cuts them back.
 set route_slew_margin 10
 
 # global route
