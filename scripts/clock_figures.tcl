@@ -20,11 +20,12 @@ set insertion_limit 3.5
 set crossing_limit 0.5
 set skew_limit 0.6
 
-# A fault that damages one tree is judged on that tree alone (JUDGE lists
-# the clocks). The other figures are still written, marked as not judged.
+# A fault that damages one tree is judged on that tree alone. JUDGE lists
+# clocks, each alone (every target of that clock) or as clock:insertion or
+# clock:skew. The other figures are still written, marked as not judged.
 set judged [setting JUDGE ""]
-proc judged {clock} {
-  return [expr {$::judged eq "" || $clock in $::judged}]
+proc judged {clock target} {
+  return [expr {$::judged eq "" || $clock in $::judged || "$clock:$target" in $::judged}]
 }
 
 set failures {}
@@ -309,12 +310,12 @@ dict for {clock root} $roots {
   puts $handle [format "%-10s %6s %10s %10s %8s  %s" "" "" "" "" "" $low_pin]
   if {$clock in $core} {
     puts [format "FIGURE clock_insertion_%s_%s %.3f" $prefix $clock $high]
-    if {$high > $insertion_limit && [judged $clock]} {
+    if {$high > $insertion_limit && [judged $clock insertion]} {
       fail [format "%s insertion %.3f ns at %s, limit %.1f ns" $clock $high $high_pin $insertion_limit]
     }
   }
   puts [format "FIGURE clock_skew_%s_%s %.3f" $prefix $clock $skew]
-  if {$skew > $skew_limit && [judged $clock]} {
+  if {$skew > $skew_limit && [judged $clock skew]} {
     fail [format "%s skew %.3f ns (%s %.3f, %s %.3f), limit %.1f ns" $clock $skew $high_pin $high $low_pin $low $skew_limit]
   }
 }

@@ -100,7 +100,7 @@ needs = ["$build/floorplan.odb"]
 [[fault]]
 name = "delayed_sram_clock"
 build = "env DATABASE=$build/final.odb FAULT=tests/faults/clock/delayed_sram_clock.tcl openroad -no_init -exit tests/faults/plant.tcl"
-command = "env DATABASE=$build/final.odb MODE=func CORNER=ss JUDGE=clk_half OUT=$build/checks/fault_clock BUILD=$build openroad -no_init -threads 4 -exit scripts/clock_figures.tcl"
+command = "env DATABASE=$build/final.odb MODE=func CORNER=ss JUDGE=clk_half:skew OUT=$build/checks/fault_clock BUILD=$build openroad -no_init -threads 4 -exit scripts/clock_figures.tcl"
 says = "clk_half skew"
 needs = ["$build/final.odb"]
 
