@@ -48,6 +48,44 @@ proc group_range {text opening} {
   fail "'$opening' is not closed in the model"
 }
 
+# write_timing_model lists the arcs of a pin in an order that can change
+# between two runs on one database (the checks of presetn against pclk and
+# clk_smp swapped places), so each pin's arcs are sorted by their text.
+proc sort_arcs {text} {
+  set runs {}
+  set position 0
+  while {[regexp -start $position -indices {\n *timing\(\) \{} $text match]} {
+    set start [expr {[lindex $match 0] + 1}]
+    set depth 0
+    for {set index [expr {[lindex $match 1]}]} {$index < [string length $text]} {incr index} {
+      set character [string index $text $index]
+      if {$character eq "\{"} {
+        incr depth
+      } elseif {$character eq "\}"} {
+        incr depth -1
+        if {$depth == 0} break
+      }
+    }
+    set joined 0
+    if {[llength $runs]} {
+      set gap [string range $text [expr {[lindex $runs end 1] + 1}] [expr {$start - 1}]]
+      set joined [expr {[string trim $gap] eq ""}]
+    }
+    if {$joined} {
+      lset runs end 1 $index
+      lset runs end 2 [concat [lindex $runs end 2] [list [string range $text $start $index]]]
+    } else {
+      lappend runs [list $start $index [list [string range $text $start $index]]]
+    }
+    set position [expr {$index + 1}]
+  }
+  foreach run [lreverse $runs] {
+    lassign $run start end arcs
+    set text [string replace $text $start $end [join [lsort $arcs] \n]]
+  }
+  return $text
+}
+
 proc values {numbers} {
   return "(\"[join [lmap number $numbers {format %.5f $number}] {, }]\")"
 }
@@ -410,4 +448,4 @@ set notes [subst {/* written by flow/pcc/handoff.tcl with write_timing_model on 
  * $estimates
  */
 }]
-write_text $out/pcc_$corner.lib "$notes$model"
+write_text $out/pcc_$corner.lib "$notes[sort_arcs $model]"
