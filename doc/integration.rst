@@ -12,12 +12,10 @@ given in the specification, the ports and registers in the interface
 specification, and the floorplan behind these notes in the physical
 implementation document.
 
-The block is not signed off yet. The outline, pins, power, clock arrivals
-and SRAM estimates below come from run sign 2, the last run that rebuilt
-the placement and the clock trees. Run sign 4 kept that routed database
-and rebuilt the stages after it, with repair on the extracted wires, so
-its open items, listed at the end, replace those of sign 2. Both runs ended
-with SIGNOFF FAIL.
+The block is not signed off yet. The figures below come from run sign 7, a
+whole ``make signoff`` that ended SIGNOFF OPEN with one antenna net and slew
+still open, except where a table or paragraph names run sign 2. The open
+items are listed at the end.
 
 Outline
 =======
@@ -37,7 +35,7 @@ Vertex x        y
 ====== ======== ========
 
 =============================== ======================================
-Quantity (run sign 2)           Value
+Quantity (run sign 7)           Value
 =============================== ======================================
 die bounding box                3051.18 x 2434.40 um (7.428 mm2)
 die area of the L               6.274 mm2
@@ -62,7 +60,7 @@ about 2.76 um on the routing tracks. On horizontal edges a pin is a
 The position is the pin's centre, x on a horizontal edge and y on a vertical
 one, and each row runs from its first to its last bit, west to east or south
 to north. The table is printed from the final DEF by
-``python3 scripts/integration_pins.py build/pcc/final.def`` (run sign 2):
+``python3 scripts/integration_pins.py build/pcc/final.def`` (run sign 7):
 
 ================= ================================== === ===== ======================
 Edge              Pins                               Dir Layer Position (um)
@@ -123,7 +121,7 @@ met5    H     1.6 um   54.4 um a net, VDD and VSS    supply pins, x = 19.32 to 3
 
 The met5 centrelines lie at y = 73.44 + 54.4 k um for ``VDD`` and
 y = 46.24 + 54.4 k um for ``VSS`` (k = 0 to 43), from the final DEF of run
-sign 2. Met5 is the kit's top routing layer, so the top cannot drop vias onto
+sign 7. Met5 is the kit's top routing layer, so the top cannot drop vias onto
 the straps from above. It joins them on met5 at their ends, with straps of
 its own at the same heights or with a met5 ring, across the die margin at
 the west edge, at the east edge below the notch and at the notch's vertical
@@ -131,9 +129,9 @@ edge above it. The static drop below was analysed with all 44 pin shapes of
 each net held at the supply, so each strap must be fed from the top.
 
 =================================== ===================================================
-Figure (run sign 2)                 Value
+Figure (run sign 7)                 Value
 =================================== ===================================================
-power at the workload, tt           112.0 mW, of which 64.0 mW in the SRAMs (est.)
+power at the workload, tt           111.7 mW, of which 64.0 mW in the SRAMs (est.)
 static IR drop, VDD                 1.095 mV (0.061%), at SRAM bank 3 (est.)
 static IR drop, VSS                 1.105 mV (0.061%), at SRAM bank 7 (est.)
 left to the top on each rail        2.93% of the supply, 46.9 mV at 1.60 V (est.)
@@ -186,28 +184,28 @@ demodulator must capture ``status`` with no hold requirement beyond the
 ``clk_sym_out`` edge at the pin. Any clock tree between ``clk_sym_out`` and
 its capture registers adds to that requirement and must be covered by hold
 repair on the demodulator's side (the hold slack at the pin is +0.22 ns at
-ff in run sign 2). ``clk_sym_out`` is low and stopped while ``rst_n`` is
+ff in run sign 7). ``clk_sym_out`` is low and stopped while ``rst_n`` is
 asserted, and its first rising edge after the release is a common edge of
 ``clk_half`` and ``clk_sym``. In the shift mode it carries ``clk_smp``.
 
 Port budgets count from the mean arrival of the clock at the block's
 registers, not from the clock pin. The top should therefore balance its
 clock tree to the block's registers, taking these mean arrivals of run
-sign 2 as the block's insertion delay:
+sign 7 as the block's insertion delay:
 
 ================ ========= ========= =========
 Clock            ss        tt        ff
 ================ ========= ========= =========
-``clk_smp``      3.03 ns   1.70 ns   1.13 ns
-``clk_half``     3.12 ns   1.72 ns   1.14 ns
+``clk_smp``      3.02 ns   1.70 ns   1.13 ns
+``clk_half``     3.13 ns   1.72 ns   1.14 ns
 ``clk_sym``      2.88 ns   1.59 ns   1.05 ns
-``clk_tx``       1.61 ns   0.90 ns   0.60 ns
-``pclk``         2.54 ns   1.44 ns   0.95 ns
+``clk_tx``       2.00 ns   1.11 ns   0.74 ns
+``pclk``         2.56 ns   1.45 ns   0.95 ns
 ================ ========= ========= =========
 
 The figures are the means that the sign-off command's clocks check reports
 with its port skew items in the functional mode, on its own extraction of
-run sign 2. Each is measured from the clock pin to the clock pins of all the
+run sign 7. Each is measured from the clock pin to the clock pins of all the
 clock's registers, the SRAMs left out, midway between the early and the late
 arrival. In the shift mode ``clk_smp`` arrives at 3.00 ns at ss and the other
 two pin clocks as above. The latest ``clk_smp`` arrival, which the
@@ -351,13 +349,15 @@ A timing run of the block alone with these files therefore moves every port
 slack by the clock's insertion delay, as their header states. Input setup
 and output hold gain it, while output setup and input hold lose it. This is
 a known difference, and not a fault of the block. With ``pcc_func.sdc`` on
-the database of run sign 2 and the sign-off extraction, OpenROAD reports
+the database of run sign 2 and the sign-off extraction (not repeated on
+run sign 7), OpenROAD reports
 hold misses on 490 endpoints at ss (worst -2.32 ns, ``smp_i`` into
 ``u_eq/pin_i[7]_reg``) and 600 at ff (worst -0.93 ns), all on paths from
 input ports, where the sign-off shows none. Setup at ss misses by 0.62 ns
 on ``u_interp/product_i[1][53]_reg``. That path runs between two
-``clk_smp`` registers and misses by the same amount in the block's own
-sign-off, so it belongs to the open setup item and not to this difference.
+``clk_smp`` registers and missed by the same amount in the block's own
+sign-off of run sign 2, so it was a setup miss of the block and not part of
+this difference. In run sign 7 it meets setup with +0.034 ns.
 
 In a flat run of the top the block's ports are inner pins, and the top's own
 constraints time the paths through them, so these port budgets do not apply
@@ -395,8 +395,8 @@ Chain     Ports                             Flops Clocks along the chain
 ========= ================================= ===== ===========================
 
 The chains hold 4,784 scan flops and four lockup latches, one in each of chains
-0 to 3 (chain report of run sign 2). A shift simulation on the final netlist of
-run sign 2 passed every chain, 2,018 bits each, with no error. The capture
+0 to 3. A shift simulation on the final netlist of run sign 7 passed every
+chain, 2,018 bits each, with no error. The capture
 cycle (``test_mode`` high, ``scan_en`` low) is not a mode of the constraints,
 and no test patterns are delivered with the block.
 
@@ -414,7 +414,7 @@ Figure (run sign 2)                            Value
 setup slack, SRAM read data to capture, ss     +1.58 ns (est.)
 setup slack, write side to SRAM port 0, ss     +26.00 ns (est.)
 hold slack, into the SRAM pins, ff             +0.33 ns (est.)
-SRAM power at the workload, tt                 64.0 mW (est.)
+SRAM power at the workload, tt, run sign 7     64.0 mW (est.)
 ============================================== ===============================
 
 The static IR drop above rests on the same power figure, so it is marked as
@@ -480,45 +480,42 @@ it is missing or out of date.
 The abstract and the three Liberty models are also committed under
 ``views/`` (``views/pcc.lef``, ``views/pcc_ss.lib``, ``views/pcc_tt.lib``,
 ``views/pcc_ff.lib``), so the top can be built without a block build. The
-committed files are those built from the final database of run sign 4
-(the abstract is the same as that of run sign 2), on which the abstract
-matched the database and the ss model matched the block on all 538 arcs
-within 2 ps. The Liberty models describe the functional mode
+committed files are those built from the final database of run sign 7, on
+which the abstract matched the database and the ss model matched the block
+on all 538 arcs within 2 ps. The arcs of each pin are sorted, so that two
+runs on one database give the same file. The Liberty models describe the functional mode
 alone. The shift mode can be timed at the top only flat, with
 ``pcc_shift.sdc``, the netlist and the SPEF.
 
 Open items
 ==========
 
-These items of run sign 4 reach the top. The sign-off DRC of run sign 2 is
-clean, so the npc.2 markers of run sign 1 are gone, and the ``pclk`` pin
-load and the abstract over the notch, open in run sign 1, are closed as
-described above.
+These items of run sign 7 reach the top. Setup, hold and clock-pin slew,
+open in run sign 4, are met.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 42 36
 
    * - Item
-     - Figure (run sign 4)
+     - Figure (run sign 7)
      - At the top
-   * - Setup at func ss
-     - -0.868 ns from ``paddr[2]`` to ``u_apb/prdata[12]_reg``, 5 of
-       10,010 endpoints (run sign 2: -1.455 ns on 48)
-     - the APB read path does not yet meet its 11 ns input budget at ss,
-       and the block does not yet run at 84 MHz at ss
    * - Slew
-     - 637 pins over 0.5 ns at ss, and 3 pins over the capacitance limit
+     - 1,108 pins over 0.5 ns at ss (worst 1.749 ns), 279 at tt and 52 at
+       ff, most of them antenna diodes on long SRAM and APB nets; no pin
+       over the capacitance limit
      - none at the ports, since no port pin is among them
-   * - Clock-pin slew at tt
-     - 191.6 ps against 150 ps on 4 ``clk_tx`` pins of the write side
-     - none at the ports
+   * - Antenna
+     - one net, ``rst_tx_core_n``, over the met1 side-area ratio at
+       ``u_hbuf_wr/wr_full_reg/RESET_B`` (628.96 against 400)
+     - none at the ports, but the block's GDS is not clean of antenna
+       violations until it is repaired
    * - ``clk_smp`` insertion
-     - 3.532 ns at ss against the specification's 3.5 ns
+     - 3.526 ns at ss against the specification's 3.5 ns
      - the top balances to the mean arrivals under Clocks
    * - ``clk_smp`` skew and crossing spread
-     - 0.665 ns at ss, against 0.6 ns for skew and 0.5 ns for the crossing
-       flops
+     - 0.658 and 0.657 ns at ss, against 0.6 ns for skew and 0.5 ns for the
+       crossing flops
      - none at the ports
    * - Metal density
      - not checked, because the sign-off DRC ran the kit's deck without its

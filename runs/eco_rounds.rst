@@ -102,6 +102,43 @@ capacitance pins         3              0              0
 antenna nets             0              1              1
 ======================== ============== ============== ==============
 
+Sign-off runs
+=============
+
+Run sign 5 took try 2 through the whole sign-off. It ended SIGNOFF FAIL on
+four checks: antenna (the net above), rebuilt (the views of sign 4 were
+still committed), clocks (its pending row was stale, since with the far-sink
+rule every clock pin stayed under 150 ps at tt), and faults,
+whose delayed-SRAM-clock fault failed on its clean copy because clk_half
+insertion read 3.505 ns. That fault is now judged on clk_half skew alone.
+
+Run sign 6 took try 3, with its views committed, and was stopped after 25
+checks. Its rebuilt check failed on all three Liberty models although every
+figure was equal: write_timing_model had listed presetn's checks against
+pclk and clk_smp in the other order. The hand-off script now sorts each
+pin's arcs.
+
+Run sign 7 is the whole ``make signoff`` at commit 8b55e73, with every
+stage up to date. It ended SIGNOFF OPEN with 29 checks passed and antenna
+and electrical open:
+
+======================== ================================================
+Check                    Run sign 7
+======================== ================================================
+slack                    setup +0.034 ns (func ss, u_interp/product_i
+                         [1][53]_reg), hold +0.036 ns (ff)
+clocks                   clock-pin slew 105.75 ps at tt, every port skew
+                         within its limit
+electrical               1,108 / 279 / 52 slew pins at ss / tt / ff, worst
+                         1.749 ns; no capacitance or fanout pin
+antenna                  1 net (rst_tx_core_n, 628.96 against 400)
+rebuilt, faults          4 of 4, 6 of 6
+power, ir                111.7 mW at tt, 0.061% drop on each rail (est.)
+======================== ================================================
+
+The own clock script on the same extraction reads clk_smp 3.526 ns at ss
+(sign 4: 3.532 ns), clk_half 3.486 ns, and clk_smp skew and crossing
+spread 0.658 and 0.657 ns, all met at ff.
+
 Not checked: the slew pins of try 3 were not sorted by net, and no third
-round was tried. The sign-off figures of the chosen stage are those of run
-sign 6 in the runs table.
+repair round was tried.

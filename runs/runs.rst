@@ -252,3 +252,53 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 652,692
      - eco_extracted
+   * - place 8 to route 4 (empty build folder, a989beb to 7cf2ef3)
+     - route stage; far clk_tx sinks on leaves of their own, route repair at a 10% slew margin
+     - 47,870 (synthesis)
+     - +0.235 (place, ideal), -0.090 (clock, estimate), -0.854 (global route estimate)
+     - -48.60 (global route estimate)
+     - +0.053 (func ff after repair)
+     - 34 (global), 0 (router)
+     - 0
+     -
+     - eco_rounds
+   * - eco 6 to 9 (route 4 database)
+     - ECO stage: try 1 crashed in round 1, tries 2 and 3 complete, try 4 an antenna probe
+     - 47,870 (synthesis)
+     - -2.078 (try 1, round 1), -0.035 (try 2), +0.035 (try 3), own extraction
+     - -7.55, -0.135, 0.000
+     -
+     - 0 (router)
+     -
+     -
+     - eco_rounds
+   * - sign 5 (ECO try 2, views uncommitted)
+     - whole sign-off run, SIGNOFF FAIL (antenna, rebuilt, faults, a stale clocks row)
+     - 47,870 (synthesis)
+     - -0.036 (func ss)
+     - -0.053
+     - +0.021
+     - 0 (router), 0 open nets
+     - 0
+     - 643,320
+     - eco_rounds
+   * - sign 6 (make signoff at 450924c, ECO try 3)
+     - sign-off run stopped after 25 checks: rebuilt failed on the Liberty arc order
+     - 47,870 (synthesis)
+     - met (every mode and corner)
+     -
+     - met
+     - 0 (router), 0 open nets
+     -
+     -
+     - eco_rounds
+   * - sign 7 (make signoff at 8b55e73, every stage up to date)
+     - whole sign-off run, SIGNOFF OPEN (antenna, electrical)
+     - 47,870 (synthesis)
+     - +0.034 (func ss)
+     - 0.000
+     - +0.036
+     - 0 (router), 0 open nets
+     - 0
+     - 634,734
+     - eco_rounds

@@ -1,0 +1,111 @@
+==============
+Release 1.0
+==============
+
+Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 7,
+a whole ``make signoff`` at commit 8b55e73, ended SIGNOFF OPEN with two
+checks open, and the project's own clock script misses two targets. The
+release is made with ``signoff run signoff/pcc.toml --release`` after
+``make signoff`` and ``make handoff`` once a whole run gives SIGNOFF PASS.
+This page gives the state of each part of 1.0 at run sign 7.
+
+Views
+=====
+
+Every view is written by ``make handoff`` from the final database, in
+``build/pcc/handoff``. The integration notes describe each one.
+
+====================================================== ======================== =================
+View                                                   Written by               Committed
+====================================================== ======================== =================
+``pcc.gds``, with fill                                 ``flow/gds.py``          no
+``pcc.lef``, abstract                                  ``flow/pcc/handoff.tcl`` ``views/pcc.lef``
+``pcc_ss.lib``, ``pcc_tt.lib``, ``pcc_ff.lib``         ``flow/pcc/handoff.tcl`` ``views/``
+``pcc.v``, ``pcc_physical.v``                          ``flow/pcc/handoff.tcl`` no
+``pcc_ss.spef``, ``pcc_tt.spef``, ``pcc_ff.spef``      ``flow/pcc/handoff.tcl`` no
+``pcc_func.sdc``, ``pcc_shift.sdc``, ``pcc_model.sdc`` ``flow/handoff_sdc.tcl`` no
+====================================================== ======================== =================
+
+In run sign 7 the abstract matched the database (``scripts/check_lef.tcl``),
+the ss model matched the block's own timing on 538 arcs within 2 ps
+(``scripts/check_liberty.tcl``), and the sign-off command's rebuilt check
+found the committed abstract and models equal to the built ones. Each view
+script fails on its bad input (``make check-views-fault``). That target
+was last run on the database of run sign 2, and the three view faults of
+``signoff/pcc.toml`` are planted only by a release run, which has not been
+made.
+
+Sign-off by check
+=================
+
+Run sign 7, ``signoff run signoff/pcc.toml -j 8 --record``:
+
+======================== ======== ====================================================
+Check                    Result   Figure
+======================== ======== ====================================================
+lock                     pass     locked limits equal the project's copy
+rebuilt                  pass     4 of 4 views equal
+design, size             pass     45,203 cells without buffers and ties
+structure                pass
+bench                    pass     14 of 14 items
+equiv                    pass
+crossings                pass
+coverage                 pass     lines 98.7%, branches 98.5%
+mutants                  pass     30 of 30 and 20 of 20 caught
+gatesim                  pass     18 of 18 items
+rtl                      pass
+placement, macros        pass
+grid, ir                 pass     static drop 0.061% on each rail (est.)
+parasitics               pass
+corners                  pass
+slack                    pass     setup +0.034 ns (func ss), hold +0.036 ns (ff)
+clocks                   pass     clock-pin slew 105.75 ps at tt
+electrical               open     slew on 1,108 pins at ss, worst 1.749 ns
+antenna                  open     1 net, ratio 628.96 against 400
+routing                  pass     0 open nets, 0 violations
+power                    pass     111.7 mW at tt on the workload
+constrained, sdc         pass
+exceptions               pass
+drc, lvs                 pass
+goals                    pass     die area 7.428 mm2 against at most 7.430 mm2
+faults                   pass     6 of 6 caught
+frozen, levels           n/a      nothing frozen, no hardened level
+record                   n/a      figures recorded in runs/signoff.csv
+======================== ======== ====================================================
+
+Own checks
+==========
+
+================================ ======== ==============================================
+Check                            Result   Figure (run sign 7)
+================================ ======== ==============================================
+clock insertion, ss              miss     clk_smp 3.526 ns against 3.5 ns
+crossing arrivals, ss            miss     0.657 ns against 0.5 ns
+skew within each clock, ss       miss     clk_smp 0.658 ns against 0.6 ns
+clock figures, ff                pass     clk_smp 1.302 ns, spread 0.239 ns
+utilization                      pass     45.15% at the floorplan, 49.00% final
+carrier loop latency             pass     16 cycles, RTL and final netlist
+scan shift                       pass     8 chains of 598 flops, 0 errors
+four-state reset simulation      pass     0 unknown events in 4 runs
+================================ ======== ==============================================
+
+Open items
+==========
+
+============================== ==================================================
+Item                           Figure and cause
+============================== ==================================================
+electrical                     1,108 slew pins at ss, worst 1.749 ns, 778 of
+                               them antenna diodes on long SRAM and APB nets.
+                               The ECO's changed nets are routed again around
+                               the full channel 3-4, and the last antenna
+                               rounds add diodes after the last design repair.
+antenna                        ``rst_tx_core_n`` at
+                               ``u_hbuf_wr/wr_full_reg/RESET_B``, met1 side
+                               area 628.96 against 400, left by the ECO's
+                               antenna rounds and two probe repairs.
+clock insertion                clk_smp 3.526 ns at ss after three attempts; the
+                               south-east quadrant's late registers.
+clock skew, crossing spread    0.658 and 0.657 ns at ss, the same registers
+                               against the earliest interpolator registers.
+============================== ==================================================

@@ -11,40 +11,45 @@ block, closed at the ss corner (1.60 V, 100 C), with five clocks and two modes
 
 ![routed layout](doc/pcc_routed.png)
 
-The picture is the routed GDS of run sign 1 (met1 to met5): the SRAM band
+The picture is the routed GDS of run sign 7 (met1 to met5): the SRAM band
 along the south arm, the logic above it and the notch left to the
 demodulator.
 
 ## Status
 
-The design is **not signed off**. The figures come from run sign 4: the
-route database of run sign 2 (a clean clone of commit 467aacc built with
-`make signoff THREADS=8`, clock and route stages rerun up to commit
-cae1f30), with the ECO, final and GDS stages rebuilt at commit c2a8e9b, the
-hand-off views at 721444d and `signoff run signoff/pcc.toml -j 8 --record`
-on that build (runs/eco_extracted.rst). The ECO stage now repairs slew,
-capacitance and setup on the extraction of the routed block. Setup at func
-ss improved from -1.455 ns on 48 endpoints (sign 2) to -0.868 ns on 5, slew
-from 1,948 pins to 637 at ss, and hold is met at every corner. Sign 4
-ended SIGNOFF FAIL, with the results below. Run sign 3 (the ECO's fourth
-try) failed routing on 645 open nets, the nets of new repeaters that the
-incremental global route had dropped, and was stopped.
+The design is **not signed off**. The figures come from run sign 7, a whole
+`make signoff THREADS=8` at commit 8b55e73 on a build folder that began
+empty in this run series (runs/runs.rst). Synthesis, floorplan, placement,
+scan and hold repair ran at a989beb and their inputs did not change after
+it, the clock, route and ECO stages ran at the commits that introduced
+them, and the final `make signoff` found every stage up to date, rebuilt
+the hand-off views, ran `signoff run signoff/pcc.toml -j 8 --record` and
+the own checks (runs/eco_rounds.rst).
 
-Open, in `signoff/pending` with figures and causes: slack (setup -0.868 ns
-at func ss, paddr[2] to u_apb/prdata[12]_reg), electrical (637 slew pins
-and 3 capacitance pins at ss), clocks (191.6 ps clock-pin slew on 4 clk_tx
-pins at tt), and the own clock script's clk_smp insertion (3.532 ns against
-3.5 ns), clk_smp skew and crossing spread (0.665 ns). The third insertion
-attempt (runs/clock_attempt_3.rst) missed on the clock-stage estimate and
-was not taken into the flow, so the insertion and skew stay listed with
-the best figure. Also open: CI takes about 32 minutes against an aim of 20,
-and release 1.0 is not made, since the block is not signed off.
+Sign 7 ended **SIGNOFF OPEN**: 29 checks passed, among them slack (setup
+and hold met in both modes at ss, tt and ff, worst setup +0.034 ns at func
+ss), clocks (clock-pin slew 105.75 ps at tt against 150 ps), capacitance,
+routing, drc, lvs, ir, equiv, gatesim, mutants, coverage, faults (6 of 6)
+and rebuilt (the committed views equal the built ones). Two checks stay
+open in `signoff/pending`, each with its figure and cause:
+
+- antenna: one net, `rst_tx_core_n`, breaks the met1 side-area ratio at
+  `u_hbuf_wr/wr_full_reg/RESET_B` (628.96 against 400) after the ECO
+  stage's antenna rounds;
+- electrical: slew over the 0.5 ns limit on 1,108 pins at ss (worst
+  1.749 ns, 778 of them antenna diode pins on long SRAM and APB nets).
+
+The own clock script still misses the insertion and skew targets
+(`clock_insertion`, `clock_skew` in `signoff/pending`, three attempts
+made). Release 1.0 is not made, since the block is not signed off
+(doc/release.rst). CI took 2,169 s at the last landing against an aim of
+20 minutes.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit.
 
-| Target | Limit | Measured (sign 4 unless named) | Source |
+| Target | Limit | Measured (sign 7) | Source |
 | --- | --- | --- | --- |
 | Throughput, residuals per clk_smp cycle | 1.0 | 1.0 | bench `test=workload` |
 | Uplink symbols per clk_tx cycle | at least 0.7 | 1.0 | bench `test=workload` |
@@ -52,41 +57,29 @@ in their commit.
 | Line and branch coverage | 90% | 98.7% and 98.5% | coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants |
 | Logic cells (planned 37,000, ceiling 74,000) | | 47,870 at synthesis, EQ_TAPS = 2 | size |
-| Worst setup slack, func ss | 0 | -0.868 ns, 5 of 10,010 endpoints (sign 2: -1.455 ns, 48) | slack (open) |
-| Worst hold slack, both modes, ss / tt / ff | 0 | met at every corner | slack |
-| Slew, capacitance (SDC 0.5 ns) | none over | 637 / 3 pins at ss, 226 and 134 slew pins at tt and ff (sign 2: 1,948 / 2) | electrical (open) |
-| Clock-pin slew at tt | 150 ps | 191.6 ps on 4 clk_tx pins | clocks (open) |
-| Clock insertion at ss (own script) | 3.5 ns | 3.532 / 3.449 / 3.078 ns (clk_smp / clk_half / clk_sym), ff 1.302 ns | `make clock-figures` (open) |
-| Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.665 / 0.247 ns | `make clock-figures` (open) |
-| Skew within each clock at ss / ff | 0.6 ns | 0.665 (clk_smp), 0.522 (clk_tx), 0.405 (clk_half) / 0.244 ns | `make clock-figures` (open) |
+| Worst setup slack, both modes, ss / tt / ff | 0 | +0.034 ns (func ss, u_interp/product_i[1][53]_reg) | slack |
+| Worst hold slack, both modes, ss / tt / ff | 0 | +0.036 ns (ff) | slack |
+| Slew (SDC 0.5 ns) | none over | 1,108 / 279 / 52 pins at ss / tt / ff, worst 1.749 ns | electrical (open) |
+| Capacitance, fanout | none over | none over | electrical |
+| Clock-pin slew at tt | 150 ps | 105.75 ps | clocks |
+| Antenna | no net | 1 net (rst_tx_core_n, ratio 628.96 against 400) | antenna (open) |
+| Clock insertion at ss (own script) | 3.5 ns | 3.526 / 3.486 / 3.098 ns (clk_smp / clk_half / clk_sym), ff 1.302 ns | `make clock-figures` (open) |
+| Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.657 / 0.239 ns (func), 0.250 ns (shift ff) | `make clock-figures` (open) |
+| Skew within each clock at ss / ff | 0.6 ns | 0.658 (clk_smp), 0.551 (clk_tx), 0.442 (clk_half), 0.320 (pclk) / 0.246 ns | `make clock-figures` (open) |
 | Carrier loop latency | 16 clk_smp cycles | 16 at 12 of 12 injections, RTL and final netlist | `make loop-latency` |
 | Scan shift, 8 chains | no error | 598 flops each, 2,018 bits a chain, 0 errors | `make scan-shift`, final netlist |
 | Four-state reset simulation | no unknown control output | 0 unknown events in 4 runs | `make four-state` |
-| Static IR drop | 3% per rail | passed | ir |
-| Routing, antennas | 0 violations, 0 open nets | passed | routing, antenna |
-| DRC, LVS | clean | see the sign-off results below | drc, lvs |
-| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.29% final | `make check-utilization` |
-
-Sign 4's run ended SIGNOFF OPEN: every failed check is on the pending
-list. It passed lock, rebuilt (the committed views equal the built ones),
-design, size, structure, bench, equiv, coverage, mutants, gatesim, rtl,
-crossings, placement, antenna, grid, parasitics, corners, power, macros,
-constrained, exceptions, sdc, routing (0 open nets), ir, lvs, drc and
-goals. Open: slack, electrical, clocks and faults. In faults the
-delayed-SRAM-clock fault now runs on the final database and is caught, but
-three database faults found no floorplan or placement database in
-sign-off's copy of the build (the build is over 3 GB, so large files are
-copied only when listed); they now list them, and a faults run of its own on the same build
-(`signoff run --only faults`) caught all six faults, so its pending row is
-removed.
+| Static IR drop | 3% per rail | 0.061% (1.1 mV) on VDD and VSS (est.) | ir |
+| Power at the workload, tt | | 111.7 mW, of which 64.0 mW in the SRAMs (est.) | power |
+| Routing, DRC, LVS | 0 violations, 0 open nets, clean | passed | routing, drc, lvs |
+| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.00% final | `make check-utilization` |
 
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
-with the kit's rules. `runs/signoff.csv` holds the figures that sign 4
-recorded. The integration notes (doc/integration.rst) give the pins, power,
-clock arrivals and SRAM estimates of run sign 2, whose clock trees and
-placement sign 4 keeps, and the open items of sign 4.
+with the kit's rules. `runs/signoff.csv` holds the figures that sign 7
+recorded. The integration notes (doc/integration.rst) give the pins,
+power, clock arrivals and open items of run sign 7.
 
 ## Building and testing
 
@@ -108,9 +101,11 @@ bad-input tests of the floorplan and chain checks.
 | `make ci` | the CI checks above |
 
 Every stage saves its database under `build/pcc/` and reruns only when the
-content of its inputs changes. `build/` is not committed. A whole build to
-the GDS takes about 75 minutes at 8 to 12 threads, and the sign-off run
-about 30 more.
+content of its inputs changes. `build/` is not committed. In this run series
+at 8 threads, synthesis took 36 s, placement 576 s, the clock stage 279 s,
+routing 956 s and the two ECO rounds 582 and 1,310 s, so a whole build to
+the GDS takes about an hour; the hand-off views take about 7 minutes and
+the sign-off run about 25.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout,
@@ -127,6 +122,8 @@ command and judge only what it does not measure.
 | doc/model.rst | the reference model and the test vectors |
 | doc/physical.rst | floorplan, channels, pins, power grid, scan chains, clock trees, routing and the flow |
 | doc/design_review.rst | design review findings and what covers each |
+| doc/integration.rst | integration notes for the modem top: outline, pins, power, clocks, resets, budgets, test, views |
+| doc/release.rst | release 1.0: views, sign-off result by check, own checks and open items |
 | tb/README.rst | testbench runs and what each checks |
 | runs/ | table of flow runs and a record of each run that decided something |
 | signoff/pending | what is not met yet, with its figure and cause |
