@@ -19,17 +19,18 @@ demodulator.
 
 The design is **not signed off**. The figures come from run sign 7, a whole
 `make signoff THREADS=8` at commit 8b55e73 on a build folder that began
-empty in this run series (runs/runs.rst). Synthesis, floorplan, placement,
-scan and hold repair ran at a989beb and their inputs did not change after
-it, the clock, route and ECO stages ran at the commits that introduced
-them, and the final `make signoff` found every stage up to date, rebuilt
-the hand-off views, ran `signoff run signoff/pcc.toml -j 8 --record` and
-the own checks (runs/eco_rounds.rst).
+empty in this run series (runs/runs.rst). Synthesis, floorplan and
+placement ran at a989beb, the scan, clock and hold stages with the clock
+script of 692e11d, and the route and ECO stages with the scripts of
+7cf2ef3. No stage input changed after that, so the final `make signoff`
+found every stage up to date, rebuilt the hand-off views, ran
+`signoff run signoff/pcc.toml -j 8 --record` and the own checks
+(runs/eco_rounds.rst).
 
 Sign 7 ended **SIGNOFF OPEN**: 29 checks passed, among them slack (setup
 and hold met in both modes at ss, tt and ff, worst setup +0.034 ns at func
-ss), clocks (clock-pin slew 105.75 ps at tt against 150 ps), capacitance,
-routing, drc, lvs, ir, equiv, gatesim, mutants, coverage, faults (6 of 6)
+ss), clocks (clock-pin slew 105.75 ps at tt against 150 ps), routing,
+drc, lvs, ir, equiv, gatesim, mutants, coverage, faults (6 of 6)
 and rebuilt (the committed views equal the built ones). Two checks stay
 open in `signoff/pending`, each with its figure and cause:
 
@@ -37,7 +38,8 @@ open in `signoff/pending`, each with its figure and cause:
   `u_hbuf_wr/wr_full_reg/RESET_B` (628.96 against 400) after the ECO
   stage's antenna rounds;
 - electrical: slew over the 0.5 ns limit on 1,108 pins at ss (worst
-  1.749 ns, 778 of them antenna diode pins on long SRAM and APB nets).
+  1.749 ns, 778 of them antenna diode pins on long SRAM and APB nets); no
+  pin is over the capacitance or fanout limit.
 
 The own clock script still misses the insertion and skew targets
 (`clock_insertion`, `clock_skew` in `signoff/pending`, three attempts
