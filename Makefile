@@ -149,9 +149,12 @@ check-floorplan: $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb $(OPENROAD) -log $(BUILD)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
 # Each fault must make the check fail with its own message.
+# tests/faults/plant.tcl plants the database faults of signoff/pcc.toml and
+# is not a fault itself.
 check-floorplan-fault: $(BUILD)/place.odb
-	@for fault in tests/faults/*.tcl; do \
+	@for fault in $(filter-out tests/faults/plant.tcl,$(wildcard tests/faults/*.tcl)); do \
 	  expected=$$(sed -n 's/^# expect: //p' $$fault); \
+	  if [ -z "$$expected" ]; then echo "$$fault: no '# expect:' line"; exit 1; fi; \
 	  log=$(BUILD)/logs/fault_$$(basename $$fault .tcl).log; \
 	  if DATABASE=$(BUILD)/place.odb FAULT=$$fault $(OPENROAD) -log $$log scripts/check_floorplan.tcl > /dev/null 2>&1; then \
 	    echo "$$fault: the check passed a bad floorplan"; exit 1; \

@@ -45,7 +45,8 @@ The own clock script still misses the insertion and skew targets
 (`clock_insertion`, `clock_skew` in `signoff/pending`, three attempts
 made). Release 1.0 is not made, since the block is not signed off
 (doc/release.rst). CI took 2,169 s at the last landing against an aim of
-20 minutes.
+20 minutes; `.ci/run` on a clean clone of 93d7813 with an empty HOME took
+1,219 s on the machine of run sign 7.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
