@@ -30,10 +30,11 @@ In run sign 7 the abstract matched the database (``scripts/check_lef.tcl``),
 the ss model matched the block's own timing on 538 arcs within 2 ps
 (``scripts/check_liberty.tcl``), and the sign-off command's rebuilt check
 found the committed abstract and models equal to the built ones. Each view
-script fails on its bad input (``make check-views-fault``). That target
-was last run on the database of run sign 2, and the three view faults of
-``signoff/pcc.toml`` are planted only by a release run, which has not been
-made.
+script failed on its bad input on the views of run sign 7
+(``make check-views-fault``: the abstract over the notch, the stand-alone
+SDC with the mean arrival left in, the ss model with a late ``res_valid``).
+The three view faults of ``signoff/pcc.toml`` are planted only by a release
+run, which has not been made.
 
 Sign-off by check
 =================
