@@ -14,9 +14,19 @@ unset_case_analysis [get_ports scan_en]
 # Design repair lifts the case analysis and sets it again afterwards.
 proc design_repair {slew_margin cap_margin} {
   unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $::route_max_wire_length
   set_case_analysis 0 [get_ports test_mode]
 }
+
+# Longest wire between repeaters. The estimate spreads a wire over met1 to
+# met4 (0.53 ohm/um), but the long nets of the band run in the channels on
+# met2 and met1 (0.89 ohm/um) and are routed up to 1.5 times their length.
+# Nearly all of the slew pins of run sign 7 lie on 324 nets whose loads sit
+# 460 to 1,660 um from one repeater, 253 of them without a detour: net39099
+# (buf_16, 1,143 um apart, 1,527 um routed, 93% on met1 and met2) has
+# 1.27 kohm and 317 fF, 0.42 ns at its driver and 1.11 ns at its far load.
+# At 600 um, such a piece has about 0.7 kohm and 0.18 pF routed.
+set route_max_wire_length 600
 
 # The slew margin of this stage's design repair. An a222oi_1 has no
 # stronger twin and gives 0.40 ns at ss into 2.3 fF, so at the project's
