@@ -101,6 +101,270 @@ proc chain_next {inst} {
   return ""
 }
 
+# Buffers behind a tie cell. The resizer leaves nets without timing alone,
+# and a buffer fed by a constant drives none, but sign-off still judges the
+# slew at its loads: in run sign 7 a buf_1 behind a ROM's tie cell
+# (u_interp/_12139_) drove ten loads and a second buf_1 at 1.32 ns, and the
+# ten gates behind them read up to 0.54 ns. Each buffer whose input is a
+# tie cell, or another such buffer, is given a buf_4.
+proc tie_buffers {block} {
+  set found {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[string match *__conb_* [[$inst getMaster] getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {__(buf|clkbuf)_[0-9]+$} [[$inst getMaster] getName]]} continue
+      if {[lsearch -exact $found $inst] >= 0} continue
+      lappend found $inst
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend nets $out
+      }
+    }
+  }
+  return $found
+}
+
+# Repeaters on the routed path
+# Design repair spaces repeaters on a Steiner tree that runs straight across
+# the SRAMs, but the routes go round them through the channels and the
+# spine. After the route stage of run route 5, 147 nets with slew misses at
+# ss were routed 1.5 to 5 times their pins' spread: gen_bank[2].u_sram/
+# net35956 runs 1,727 um from a repeater in the row channel to a gate above
+# the band 488 um away, with 1.89 ns at its load. After one ECO round that
+# made every such driver a clkbuf_16, 212 nets still missed, 136 of them
+# with a routed path over 700 um. For each net with a slew miss on the
+# extraction whose routed path from the driver to a load is longer than
+# max_path um, repeaters are put on that path every step um or less, each
+# driving the loads beyond it, so that the new pieces follow the channels.
+
+# segments of a routed net: list of {x1 y1 x2 y2} in dbu, vias left out
+proc wire_segments {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set dec [odb::dbWireDecoder]
+  $dec begin $wire
+  set segments {}
+  set prev {}
+  while 1 {
+    set op [$dec next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+      set pt [lrange [$dec getPoint] 0 1]
+      if {[llength $prev] && $prev ne $pt} {
+        lappend segments [concat $prev $pt]
+      }
+      set prev $pt
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+      set prev {}
+    }
+  }
+  return $segments
+}
+
+# graph of the segments with every end point as a node, split where an end
+# point lies on another segment
+proc wire_graph {segments} {
+  set points {}
+  foreach s $segments {
+    lassign $s x1 y1 x2 y2
+    dict set points "$x1 $y1" 1
+    dict set points "$x2 $y2" 1
+  }
+  set adjacency {}
+  foreach s $segments {
+    lassign $s x1 y1 x2 y2
+    # points on this segment, in order
+    set on {}
+    dict for {p _} $points {
+      lassign $p x y
+      if {$x1 == $x2 && $x == $x1 && $y >= min($y1,$y2) && $y <= max($y1,$y2)} {
+        lappend on [list $y $p]
+      } elseif {$y1 == $y2 && $y == $y1 && $x >= min($x1,$x2) && $x <= max($x1,$x2)} {
+        lappend on [list $x $p]
+      }
+    }
+    set on [lsort -integer -index 0 $on]
+    for {set i 1} {$i < [llength $on]} {incr i} {
+      set a [lindex $on [expr {$i - 1}] 1]
+      set b [lindex $on $i 1]
+      set d [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+      dict lappend adjacency $a [list $b $d]
+      dict lappend adjacency $b [list $a $d]
+    }
+  }
+  return $adjacency
+}
+
+proc nearest_node {adjacency x y} {
+  set best {}
+  set best_d 1e18
+  dict for {p _} $adjacency {
+    set d [expr {abs([lindex $p 0] - $x) + abs([lindex $p 1] - $y)}]
+    if {$d < $best_d} {
+      set best_d $d
+      set best $p
+    }
+  }
+  return [list $best $best_d]
+}
+
+# shortest distances and predecessors from a node
+proc wire_distances {adjacency source} {
+  set dist [dict create $source 0]
+  set pred {}
+  set open [list [list 0 $source]]
+  while {[llength $open]} {
+    set open [lsort -real -index 0 $open]
+    lassign [lindex $open 0] d p
+    set open [lrange $open 1 end]
+    if {$d > [dict get $dist $p]} continue
+    foreach edge [dict get $adjacency $p] {
+      lassign $edge q w
+      set nd [expr {$d + $w}]
+      if {![dict exists $dist $q] || $nd < [dict get $dist $q]} {
+        dict set dist $q $nd
+        dict set pred $q $p
+        lappend open [list $nd $q]
+      }
+    }
+  }
+  return [list $dist $pred]
+}
+
+# Pieces of a routed net can meet only inside a pin's shapes (an li1 stub
+# and a met1 wire on one input), so the nodes within each pin's box are
+# joined.
+proc join_pin_nodes {adjacency net margin} {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set inside {}
+    dict for {p _} $adjacency {
+      lassign $p x y
+      if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin && $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+        lappend inside $p
+      }
+    }
+    set first [lindex $inside 0]
+    foreach p [lrange $inside 1 end] {
+      set d [expr {abs([lindex $p 0] - [lindex $first 0]) + abs([lindex $p 1] - [lindex $first 1])}]
+      dict lappend adjacency $first [list $p $d]
+      dict lappend adjacency $p [list $first $d]
+    }
+  }
+  return $adjacency
+}
+
+proc iterm_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the point at distance along the path from source to target
+proc point_on_path {pred dist target along} {
+  set p $target
+  while {[dict exists $pred $p]} {
+    set q [dict get $pred $p]
+    set dq [dict get $dist $q]
+    if {$dq <= $along} {
+      # between q and p
+      set t [expr {$along - $dq}]
+      lassign $q x1 y1
+      lassign $p x2 y2
+      set x [expr {$x1 + ($x2 > $x1 ? 1 : ($x2 < $x1 ? -1 : 0)) * $t}]
+      set y [expr {$y1 + ($y2 > $y1 ? 1 : ($y2 < $y1 ? -1 : 0)) * $t}]
+      return [list $x $y]
+    }
+    set p $q
+  }
+  return $p
+}
+
+proc route_repeaters {block nets max_path step cell} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set inserted 0
+  set count 0
+  foreach net $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set segments [wire_segments $net]
+    if {![llength $segments]} continue
+    set adjacency [join_pin_nodes [wire_graph $segments] $net [expr {$dbu / 2}]]
+    lassign [nearest_node $adjacency {*}[iterm_center $driver]] source off
+    if {$off > 5 * $dbu} continue
+    lassign [wire_distances $adjacency $source] dist pred
+    # loads with their path length
+    set loads {}
+    set far ""
+    set far_d 0
+    # Antenna diodes go with the piece that holds them, so that the
+    # driver's piece does not still run to the far end.
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+      lassign [nearest_node $adjacency {*}[iterm_center $iterm]] node off
+      if {$off > 5 * $dbu || ![dict exists $dist $node]} continue
+      set d [dict get $dist $node]
+      lappend loads [list $iterm $d]
+      if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} continue
+      if {$d > $far_d} {
+        set far_d $d
+        set far $node
+      }
+    }
+    if {$far_d < $max_path * $dbu} continue
+    incr count
+    set pieces [expr {int(ceil(double($far_d) / ($step * $dbu)))}]
+    set piece [expr {double($far_d) / $pieces}]
+    for {set k 1} {$k < $pieces} {incr k} {
+      set along [expr {$k * $piece}]
+      lassign [point_on_path $pred $dist $far $along] x y
+      set pins {}
+      foreach load $loads {
+        lassign $load iterm d
+        if {$d > $along} {
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {![llength $pins]} continue
+      insert_buffer -buffer_cell $cell -buffer_name path_repeater -net_name path_repeater_net -load_pins $pins -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      incr inserted
+    }
+  }
+  return [list $count $inserted]
+}
+
+# nets with a pin over the slew limit on the present parasitics
+proc slew_violator_nets {report} {
+  report_check_types -max_slew -violators > $report
+  set fh [open $report]
+  set nets {}
+  while {[gets $fh line] >= 0} {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      set p [get_pins -quiet $pin]
+      if {$p eq ""} continue
+      set n [get_nets -quiet -of_objects $p]
+      if {$n eq ""} continue
+      dict set nets [sta::sta_to_db_net $n] 1
+    }
+  }
+  close $fh
+  return [dict keys $nets]
+}
+
 # repair on the extracted wires
 # The route stage repairs on the placement estimate, because the global
 # route keeps a few tiles over capacity at the spine's mouth. Sign 2 then
@@ -115,6 +379,12 @@ proc chain_next {inst} {
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.1
+
+# routed path lengths (um) for repeaters on the path, and their first size
+# (design repair sizes them afterwards)
+set path_max 700
+set path_step 600
+set path_repeater sky130_fd_sc_hd__buf_8
 
 # Nets are not split by length. Run sign 4 and one try here split every net
 # over 500 um (532 of them), and the incremental route took their new
@@ -139,6 +409,10 @@ if {$repair} {
   set pins_before [net_pins $block]
   set cells_before [cell_states $block]
 
+  set candidates [slew_violator_nets $reports/slew_eco_$round.txt]
+  lassign [route_repeaters $block $candidates $path_max $path_step $path_repeater] long_nets repeaters
+  puts "eco: round $round, [llength $candidates] nets with slew misses, $long_nets with long routed paths, $repeaters repeaters on their paths"
+
   # repeater chains
   # Design repair strings clkbuf_1 repeaters behind an a222oi_1 (below).
   # Sign 4 removed only the chains on failing paths and kept one on the
@@ -154,6 +428,15 @@ if {$repair} {
   if {[llength $chain_buffers]} {
     remove_buffers {*}$chain_buffers
   }
+
+  set tied 0
+  foreach inst [tie_buffers $block] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__buf_4"} {
+      replace_cell [$inst getName] sky130_fd_sc_hd__buf_4
+      incr tied
+    }
+  }
+  puts "eco: round $round, $tied buffers behind tie cells resized"
 
   design_repair $eco_slew_margin $eco_cap_margin
 
