@@ -292,7 +292,12 @@ at the spine's top mouth (overflow 38 to 44 of 2.6 million resources,
 met3), which the detailed router takes. Slew, capacitance and setup are
 repaired on the placement estimate with wire RC correlated with
 extraction, with margins of 10% on slew and 20% on capacitance for the step
-to extraction, and the block is routed globally again after each repair.
+to extraction and at most 600 um of wire between repeaters, and the block
+is routed globally again after each repair. The estimate spreads a wire
+over met1 to met4 (0.53 ohm/um) along a Steiner tree, but the band's long
+nets run on met1 and met2 (0.89 ohm/um) round the SRAMs: sign 7 kept nearly
+all of its slew pins on nets of 460 to 1,660 um between a repeater and its
+loads (runs/long_nets.rst).
 An a222oi_1 has no stronger twin and gives 0.40 ns at ss into 2.3 fF, so
 at a 20% margin (0.4 ns) design repair strung clkbuf_1 repeaters behind it,
 and the sign-2 route database held 866 of them.
@@ -322,9 +327,15 @@ chain that design repair strings again is cut back to its first repeater,
 which isolates the load. Design repair
 then runs with margins of 10%, and setup repair with a margin of 0.1 ns
 sizes, swaps pins, clones and removes buffers. Nets are not split by
-length, since the incremental route takes the new pieces of a split net
-around the full channel 3-4 through the spine (3.5 mm of wire between
-pins 364 um apart). Rebuffering is left out, because without a global route in the
+their estimated length, since the incremental route takes the new pieces
+of a split net around the full channel 3-4 through the spine (3.5 mm of
+wire between pins 364 um apart). Instead, before design repair, each net
+with a slew miss on the extraction whose routed path from its driver to a
+load is over 700 um gets a buf_8 every 600 um or less on that routed path,
+found by decoding the net's wire; each repeater takes the loads and antenna
+diodes beyond it, so the new pieces follow the channels the route took.
+Buffers fed by a tie cell's cone, which the resizer takes for constants and
+leaves alone, are given a buf_4. Rebuffering is left out, because without a global route in the
 session it crashes. Unchanged cells are locked while the new and resized
 ones are legalized, the wires of every changed net are removed, and those
 nets are routed globally in an incremental session and then in detail.
@@ -383,13 +394,14 @@ clock                   pin buffer, fixed centre cells, quadrants and
                         regions, trees, balance, test legs, SRAM clock
                         lines, setup repair at ss
 hold                    hold repair: func and shift at ff, then at ss
-route                   global route, repair with its parasitics,
-                        antenna jumpers then diodes, repair again,
-                        detailed route
+route                   global route, repair on the correlated estimate
+                        with repeaters at most 600 um apart, antenna
+                        jumpers then diodes, repair again, detailed route
 eco                     two rounds of extraction in its own session,
-                        slew, capacitance and setup repair on it and
-                        incremental routing of the changed nets; antenna
-                        rounds
+                        repeaters on the routed paths of long nets with
+                        slew misses, slew, capacitance and setup repair on
+                        it and incremental routing of the changed nets;
+                        antenna rounds
 final                   fill, final database, DEF and netlists; GDS
 handoff                 abstract LEF, Liberty and SPEF at ss, tt and ff,
                         netlist, constraints of both modes

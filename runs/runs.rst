@@ -302,3 +302,33 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 634,734
      - eco_rounds
+   * - route 5 (sign-7 clock database, route stage at 7dfd30d)
+     - route stage; design repair keeps repeaters within 600 um
+     - 47,870 (synthesis)
+     - -0.476 (own extraction of the route database)
+     - -4.625
+     -
+     - 40 (global), 0 (router)
+     - 0
+     -
+     - long_nets
+   * - route 6 (as route 5, layer adjustments 0.7, 0.35, 0, 0)
+     - route stage; its ECO stopped in the first antenna round
+     - 47,870 (synthesis)
+     - -0.639 (own extraction of the route database), -0.071 (after ECO round 0)
+     - -5.015
+     -
+     - 32 (global), 0 (router)
+     - 0
+     -
+     - long_nets
+   * - eco 10 to 13 (route 5 database)
+     - ECO stage: 10 complete, 11 and 12 stopped in round 1, 13 complete
+     - 47,870 (synthesis)
+     - +0.030 (eco 10), +0.016 (eco 13), own extraction
+     - 0.000
+     -
+     - 0 (router)
+     -
+     -
+     - long_nets
