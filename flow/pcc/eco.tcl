@@ -296,6 +296,10 @@ proc route_repeaters {block nets max_path step cell} {
   set inserted 0
   set count 0
   foreach net $nets {
+    # Clock nets belong to the clock stage. In run sign 8 repeaters on the
+    # SRAM clock lines of columns 3 and 4 put gen_bank[3]'s clk1 at
+    # 4.07 ns against 3.05 ns for gen_bank[7] (clk_half skew 1.025 ns).
+    if {[$net getSigType] eq "CLOCK"} continue
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
