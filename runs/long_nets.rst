@@ -166,3 +166,44 @@ The 62 pins of eco 13 lie on 27 nets:
 Nets that the path search cannot follow (a driver or load more than 5 um
 from the routed wire, or a load that the wire does not reach) are left to
 design repair; the stage does not count them.
+
+Run sign 8
+==========
+
+``make handoff`` and ``make signoff THREADS=8`` at commit e9d690a on the
+database of route 5 and eco 13 (the views of e2d18af committed first).
+It ended **SIGNOFF FAIL** with 28 checks passed:
+
+======================== ================================================
+Check                    Run sign 8
+======================== ================================================
+electrical (open)        62 slew pins at ss in each mode, none at tt or
+                         ff (sign 7: 1,108 / 279 / 52), worst 0.654 ns at
+                         clkbuf_3_2_0_clk_tx_region_above_net_far_0/A;
+                         no capacitance or fanout pin
+antenna (fail)           0 nets break a rule (sign 7: 1); the check fails
+                         only because the pending row pcc:antenna stood
+slack                    setup +0.016 ns (func ss), hold +0.009 ns (shift
+                         ff)
+faults (error)           5 of 6: the delayed-SRAM-clock fault's clean
+                         command failed, since clk_half skew was already
+                         1.025 ns
+drc, lvs, routing        pass
+power, ir                111.7 mW at tt, 0.061% drop (est.)
+======================== ================================================
+
+The own clock script read clk_half at 4.074 ns on gen_bank[3]'s clk1
+against 3.049 ns on gen_bank[7]'s: the ECO had put path repeaters on two
+clock nets whose slew was over the limit, three on gen_bank[3]'s clk1 line
+and four on the pclk port net, whose mean arrival at ss rose from 2.56 to
+3.41 ns. Clock nets are now left to the clock stage (commit 69d37dc; the
+comment there names the SRAM clock lines of columns 3 and 4, but only
+column 4's gen_bank[3] line had repeaters). The same run read clk_smp at 3.471 ns (sign 7: 3.526),
+clk_smp skew 0.606 ns and the crossing spread 0.604 ns. Utilization was
+45.15% at the floorplan and 49.07% final, the loop latency 16 cycles, scan
+shift 0 errors and the four-state runs clean.
+
+A third repair round on eco 13's database (a probe, with path repeaters
+from 450 um, and once also with the drivers of short nets one size up)
+stopped both times in legalization: check_placement found six cells
+against the npc padding (DPL-0033).

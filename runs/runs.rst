@@ -332,3 +332,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - long_nets
+   * - sign 8 (make signoff at e9d690a, route 5 and eco 13)
+     - whole sign-off run, SIGNOFF FAIL (antenna: stale pending row, faults: clean command of the SRAM-clock fault; electrical open)
+     - 47,870 (synthesis)
+     - +0.016 (func ss)
+     - 0.000
+     - +0.009
+     - 0 (router), 0 open nets
+     - 0
+     - 639,293
+     - long_nets
