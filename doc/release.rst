@@ -2,12 +2,14 @@
 Release 1.0
 ==============
 
-Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 7,
-a whole ``make signoff`` at commit 8b55e73, ended SIGNOFF OPEN with two
-checks open, and the project's own clock script misses two targets. The
-release is made with ``signoff run signoff/pcc.toml --release`` after
-``make signoff`` and ``make handoff`` once a whole run gives SIGNOFF PASS.
-This page gives the state of each part of 1.0 at run sign 7.
+Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 9,
+``signoff run signoff/pcc.toml -j 8 --record`` at commit 1ec0610 on the
+database of route 5 and eco 14, ended SIGNOFF OPEN with two checks
+open, and the project's own clock script misses the skew and crossing
+targets. The release is made with ``signoff run signoff/pcc.toml
+--release`` after ``make signoff`` and ``make handoff`` once a whole run
+gives SIGNOFF PASS. This page gives the state of each part of 1.0 at run
+sign 9.
 
 Views
 =====
@@ -26,12 +28,13 @@ View                                                   Written by               
 ``pcc_func.sdc``, ``pcc_shift.sdc``, ``pcc_model.sdc`` ``flow/handoff_sdc.tcl`` no
 ====================================================== ======================== =================
 
-In run sign 7 the abstract matched the database (``scripts/check_lef.tcl``),
+In run sign 9 the abstract matched the database (``scripts/check_lef.tcl``),
 the ss model matched the block's own timing on 538 arcs within 2 ps
 (``scripts/check_liberty.tcl``), and the sign-off command's rebuilt check
 found the committed abstract and models equal to the built ones. Each view
 script failed on its bad input on the views of run sign 7
-(``make check-views-fault``: the abstract over the notch, the stand-alone
+(``make check-views-fault``, not run again on the views of sign 9: the
+abstract over the notch, the stand-alone
 SDC with the mean arrival left in, the ss model with a late ``res_valid``).
 The three view faults of ``signoff/pcc.toml`` are planted only by a release
 run, which has not been made.
@@ -39,7 +42,7 @@ run, which has not been made.
 Sign-off by check
 =================
 
-Run sign 7, ``signoff run signoff/pcc.toml -j 8 --record``:
+Run sign 9, ``signoff run signoff/pcc.toml -j 8 --record``:
 
 ======================== ======== ====================================================
 Check                    Result   Figure
@@ -59,17 +62,19 @@ placement, macros        pass
 grid, ir                 pass     static drop 0.061% on each rail (est.)
 parasitics               pass
 corners                  pass
-slack                    pass     setup +0.034 ns (func ss), hold +0.036 ns (ff)
-clocks                   pass     clock-pin slew 105.75 ps at tt
-electrical               open     slew on 1,108 pins at ss, worst 1.749 ns
-antenna                  open     1 net, ratio 628.96 against 400
+slack                    pass     setup +0.039 ns (func ss), hold +0.032 ns (shift ff, u_apb/cfg_cfreq[19]_reg)
+clocks                   pass     clock-pin slew 104.64 ps at tt
+electrical               open     slew on 91 pins at ss in each mode, none at tt or
+                                  ff, worst 0.680 ns
+antenna                  open     1 net, met4 ratio 8,994 against 3,313 at an SRAM
+                                  address pin
 routing                  pass     0 open nets, 0 violations
 power                    pass     111.7 mW at tt on the workload
 constrained, sdc         pass
 exceptions               pass
 drc, lvs                 pass
 goals                    pass     die area 7.428 mm2 against at most 7.430 mm2
-faults                   pass     6 of 6 caught
+faults                   pass     6 of 6 caught (the three view faults only at a release)
 frozen, levels           n/a      nothing frozen, no hardened level
 record                   n/a      figures recorded in runs/signoff.csv
 ======================== ======== ====================================================
@@ -78,13 +83,14 @@ Own checks
 ==========
 
 ================================ ======== ==============================================
-Check                            Result   Figure (run sign 7)
+Check                            Result   Figure (run sign 9)
 ================================ ======== ==============================================
-clock insertion, ss              miss     clk_smp 3.526 ns against 3.5 ns
-crossing arrivals, ss            miss     0.657 ns against 0.5 ns
-skew within each clock, ss       miss     clk_smp 0.658 ns against 0.6 ns
-clock figures, ff                pass     clk_smp 1.302 ns, spread 0.239 ns
-utilization                      pass     45.15% at the floorplan, 49.00% final
+clock insertion, ss              pass     clk_smp 3.483 ns, clk_half 3.432 ns, clk_sym
+                                          3.104 ns against 3.5 ns
+crossing arrivals, ss            miss     0.611 ns against 0.5 ns
+skew within each clock, ss       miss     clk_smp 0.613 ns against 0.6 ns
+clock figures, ff                pass     clk_smp 1.289 ns, spread 0.234 ns
+utilization                      pass     45.15% at the floorplan, 49.07% final
 carrier loop latency             pass     16 cycles, RTL and final netlist
 scan shift                       pass     8 chains of 598 flops, 0 errors
 four-state reset simulation      pass     0 unknown events in 4 runs
@@ -96,17 +102,16 @@ Open items
 ============================== ==================================================
 Item                           Figure and cause
 ============================== ==================================================
-electrical                     1,108 slew pins at ss, worst 1.749 ns, 778 of
-                               them antenna diodes on long SRAM and APB nets.
-                               The ECO's changed nets are routed again around
-                               the full channel 3-4, and the last antenna
-                               rounds add diodes after the last design repair.
-antenna                        ``rst_tx_core_n`` at
-                               ``u_hbuf_wr/wr_full_reg/RESET_B``, met1 side
-                               area 628.96 against 400, left by the ECO's
-                               antenna rounds and two probe repairs.
-clock insertion                clk_smp 3.526 ns at ss after three attempts; the
-                               south-east quadrant's late registers.
-clock skew, crossing spread    0.658 and 0.657 ns at ss, the same registers
-                               against the earliest interpolator registers.
+electrical                     91 slew pins at ss, worst 0.680 ns. A third lie
+                               on three clock nets of the clock stage, which
+                               the ECO leaves alone; the rest on nets that the
+                               ECO's last round rerouted or gave diodes after
+                               its repair, and on short nets of cells that
+                               design repair cannot make stronger.
+antenna                        ``gen_bank[3].u_sram/net38433`` at the SRAM pin
+                               ``addr1[2]``, met4 side area 8,994 against
+                               3,313, left by the ECO's antenna rounds.
+clock skew, crossing spread    0.613 and 0.611 ns at ss, the latest clk_smp
+                               register (``u_loop/cstep[31]_reg``) against the
+                               earliest rotator and interpolator registers.
 ============================== ==================================================

@@ -1,6 +1,6 @@
-=====================================================
-Slew on long nets: route 5 and 6, ECO tries 10 to 12
-=====================================================
+======================================================================
+Slew on long nets: route 5 and 6, ECO tries 10 to 14, runs sign 8 and 9
+======================================================================
 
 Run sign 7 ended with 1,108 slew pins over the SDC's 0.5 ns at ss. This
 record finds where they sit, tries global-route settings on the sign-7
@@ -207,3 +207,55 @@ A third repair round on eco 13's database (a probe, with path repeaters
 from 450 um, and once also with the drivers of short nets one size up)
 stopped both times in legalization: check_placement found six cells
 against the npc padding (DPL-0033).
+
+Eco 14 and run sign 9
+=====================
+
+Eco 14 is eco 13 with clock nets left out of the path repeaters (commit
+69d37dc). Round 0 (575 s) found 237 long nets and put 347 repeaters on
+them; round 1 started from -0.046 ns and 181 slew pins on 62 nets (the
+clock nets among them now stay), put 12 repeaters on 11 nets, and its
+antenna rounds went 284, 4, 1 nets, leaving one (1,309 s). The stage ended
+at +0.039 ns, 91 slew pins and no capacitance pin on its own extraction.
+
+Run sign 9 is ``make handoff THREADS=8`` on that database, the views
+committed (c56564b), then ``signoff run signoff/pcc.toml -j 8 --record``
+and ``make own-checks`` side by side at commit 1ec0610. It ended **SIGNOFF
+OPEN** with 29 checks passed:
+
+======================== ================================================
+Check                    Run sign 9
+======================== ================================================
+electrical (open)        91 slew pins at ss in each mode, none at tt or
+                         ff; worst 0.680 ns at clkbuf_0_clk_pclk_port_net/A
+antenna (open)           1 net: gen_bank[3].u_sram/net38433 on met4 at the
+                         SRAM pin addr1[2] (8,994.40 against 3,312.80)
+slack                    setup +0.039 ns (func ss,
+                         u_interp/product_q[1][34]_reg), hold +0.032 ns
+                         (shift ff)
+clocks                   clock-pin slew 104.64 ps at tt
+faults                   6 of 6
+drc, lvs, routing        pass
+power, ir                111.7 mW at tt, 0.061% drop (est.)
+======================== ================================================
+
+The own checks: clk_smp 3.483 ns at ss in both modes, clk_half 3.432 ns
+(func), clk_sym 3.104 ns, so the insertion target is met; clk_smp skew
+0.613 ns and the crossing spread 0.611 ns (shift 0.612 ns) still miss;
+clk_half skew 0.381 ns, clk_tx 0.552 ns; ff: clk_smp 1.289 ns, spread
+0.234 ns. Utilization 45.15% and 49.07%, loop latency 16 cycles, scan shift
+0 errors, four-state clean.
+
+The residual pins on the ECO's own extraction lie on 25 nets: 33 pins on
+three clock nets of the clock stage (clk_pclk_port_net, 2,624 um routed,
+0.68 ns; clknet_0_clk_tx_region_above_net, 17 loads over 1,074 um, 0.66 ns;
+gen_bank[3]'s clk1 feed line, 0.60 ns), the rest on nets of 440 to 1,210 um
+routed at 0.50 to 0.62 ns that met the limit at the last round's start and
+were rerouted or given diodes by its antenna rounds, and on short nets of
+a222oi_1 (no stronger twin), a22oi_4, a31oi_4 and o311ai_4 (their family's
+largest), and o21ai_0 in a tie cell's cone.
+
+Next steps, not tried here: clock-stage buffering of the three clock lines;
+a last repair after the antenna rounds that does not move locked cells into
+the npc padding (the third-round probes stopped on DPL-0033); and a diode
+or jumper placed on the met4 piece at the SRAM address pin.

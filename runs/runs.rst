@@ -342,3 +342,23 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 639,293
      - long_nets
+   * - eco 14 (route 5 database, no path repeaters on clock nets)
+     - ECO stage, complete
+     - 47,870 (synthesis)
+     - +0.039 (own extraction)
+     - 0.000
+     -
+     - 0 (router)
+     -
+     -
+     - long_nets
+   * - sign 9 (make handoff, then signoff run and own checks at 1ec0610; route 5 and eco 14)
+     - whole sign-off run, SIGNOFF OPEN (antenna, electrical)
+     - 47,870 (synthesis)
+     - +0.039 (func ss)
+     - 0.000
+     - +0.032
+     - 0 (router), 0 open nets
+     - 0
+     - 639,209
+     - long_nets
