@@ -61,7 +61,8 @@ stage itself did not change. clk_smp skew (0.613 ns against 0.6) and the
 crossing spread (0.611 ns against 0.5) still miss (`clock_skew` in
 `signoff/pending`). Release 1.0 is not made, since the block
 is not signed off (doc/release.rst). CI passed in 1,076 s at the last
-landing, against an aim of 20 minutes.
+landing, against an aim of 20 minutes; `.ci/run` on a clean clone of
+32533e0 with an empty HOME took 1,035 s on the machine of run sign 9.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
