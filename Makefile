@@ -117,8 +117,10 @@ $(BUILD)/route.odb: $(BUILD)/digest/route
 	/usr/bin/time -f 'route %e s' -o $(BUILD)/logs/route.time $(OPENROAD) -log $(BUILD)/logs/route.log flow/pcc/route.tcl
 
 # scripted fixes on the routed database
-# two repair rounds, one session each: round:source:target:last
-ECO_SESSIONS := 0:route:eco_round0:0 1:eco_round0:eco:1
+# three repair rounds, one session each: round:source:target:last
+# Round 1 ends with antenna repair, whose diodes and reroutes put nets over
+# the slew limit again (run sign 9), and round 2 repairs them.
+ECO_SESSIONS := 0:route:eco_round0:0 1:eco_round0:eco_round1:1 2:eco_round1:eco:1
 
 $(BUILD)/digest/eco: FORCE | $(BUILD)/route.odb
 	$(call digest,$(ECO_TCL) $(BUILD)/route.odb,$(ECO_SESSIONS))

@@ -348,8 +348,15 @@ the spine's mouth. In one session the second round's setup repair stopped
 on signal 11. The stage fails if any signal net of two or more pins is
 left without wires.
 Detailed routing moves wires away from the global routes that antenna
-repair judged, so the stage then checks the antennas again and repairs and
-routes up to three more rounds. The finish stage adds fill cells and
+repair judged, so the second round then checks the antennas again and
+repairs and routes up to three more rounds. Their diodes and reroutes put
+nets that had met the repair's target over the limit again (sign 9 kept
+58 such pins), so a third round repairs on their extraction and ends with
+its own antenna rounds. The antenna repair places diodes without the npc
+padding, beside a222oi_1 and and2_0 cells, so from the third round on the
+diodes are left free in legalization, with every cell within 12 um of a
+new or resized cell except clock cells. With those cells locked, the
+legalizer stopped on the padding check (DPL-0033). The finish stage adds fill cells and
 writes the final database, the DEF and the netlists, and ``flow/gds.py``
 streams the GDS from the DEF with the kit's layer map and the cells' and
 SRAM's drawn layouts.
@@ -397,11 +404,11 @@ hold                    hold repair: func and shift at ff, then at ss
 route                   global route, repair on the correlated estimate
                         with repeaters at most 600 um apart, antenna
                         jumpers then diodes, repair again, detailed route
-eco                     two rounds of extraction in its own session,
+eco                     three rounds of extraction in its own session,
                         repeaters on the routed paths of long nets with
                         slew misses, slew, capacitance and setup repair on
                         it and incremental routing of the changed nets;
-                        antenna rounds
+                        antenna rounds after the second and third
 final                   fill, final database, DEF and netlists; GDS
 handoff                 abstract LEF, Liberty and SPEF at ss, tt and ff,
                         netlist, constraints of both modes

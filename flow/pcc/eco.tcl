@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 checks::read_constraints $sdc $reports/sdc_read_eco.txt
 unset_case_analysis [get_ports scan_en]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Extraction runs in a session of its own. In this session it left
 # diagonal pieces on wires into the SRAM pins, on which detailed routing
@@ -33,6 +34,17 @@ proc extracted_timing {name database} {
   puts [format "eco: %s, setup %.3f ns, tns %.3f ns, slew pins %d, capacitance pins %d" $name \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# Clock cells stay where the clock stage put them.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # pins of each signal net, to find the nets that the repair changed
@@ -296,9 +308,9 @@ proc route_repeaters {block nets max_path step cell} {
   set inserted 0
   set count 0
   foreach net $nets {
-    # Clock nets belong to the clock stage. In run sign 8 repeaters on the
-    # SRAM clock lines of columns 3 and 4 put gen_bank[3]'s clk1 at
-    # 4.07 ns against 3.05 ns for gen_bank[7] (clk_half skew 1.025 ns).
+    # Clock nets belong to the clock stage. In run sign 8 repeaters on
+    # gen_bank[3]'s clk1 line put its pin at 4.07 ns against 3.05 ns for
+    # gen_bank[7] (clk_half skew 1.025 ns).
     if {[$net getSigType] eq "CLOCK"} continue
     set driver ""
     foreach iterm [$net getITerms] {
@@ -469,17 +481,63 @@ if {$repair} {
   reports::timing $reports/timing_eco_repaired_$round.txt
 
   # Only new and resized cells move in legalization. Every other placed cell
-  # is locked, so its wires stay valid.
+  # is locked, so its wires stay valid. The antenna rounds of the second
+  # round place diodes without the npc padding, beside a222oi_1 and and2_0
+  # cells, and a third round on the eco-14 database stopped on seven such
+  # pairs while they were locked (DPL-0033). From the third round on, the
+  # diodes and every cell within neighbour_reach um of a new or resized cell
+  # stay free, except clock cells, and the nets of every cell that moves are
+  # routed again. In the first round, with its 1,900 changed cells, this
+  # freed 26,000 cells, and detailed routing found a moved flop's reset pin
+  # without an access point (DRT-1231).
+  set neighbour_reach 12.0
+  set bin [expr {round(50.0 * $dbu)}]
+  set reach [expr {round($neighbour_reach * $dbu)}]
+  set changed_bins [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [[$inst getMaster] getName] eq [lindex [dict get $cells_before $name] 0]} continue
+    set box [$inst getBBox]
+    dict lappend changed_bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set locked {}
+  set free 0
   dict for {name state} $cells_before {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} continue
     lassign $state master location status
-    if {$status eq "PLACED" && [[$inst getMaster] getName] eq $master} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    if {$status ne "PLACED" || [[$inst getMaster] getName] ne $master} continue
+    set box [$inst getBBox]
+    set near 0
+    set bin_x [expr {[$box xMin] / $bin}]
+    set bin_y [expr {[$box yMin] / $bin}]
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key "[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]"
+        if {![dict exists $changed_bins $key]} continue
+        foreach other [dict get $changed_bins $key] {
+          lassign $other x0 y0 x1 y1
+          if {[$box xMin] < $x1 + $reach && [$box xMax] > $x0 - $reach && [$box yMin] < $y1 + $reach && [$box yMax] > $y0 - $reach} {
+            set near 1
+            break
+          }
+        }
+        if {$near} break
+      }
+      if {$near} break
     }
+    if {[string match *__diode_* $master]} {
+      set near 1
+    }
+    if {$round >= 2 && $near && ![$inst isDoNotTouch] && ![clock_cell $inst]} {
+      incr free
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
+  puts "eco: round $round, [llength $locked] cells locked, $free left free to move"
   source $views/npc_padding.tcl
   detailed_placement
   foreach inst $locked {
