@@ -483,13 +483,12 @@ if {$repair} {
   # Only new and resized cells move in legalization. Every other placed cell
   # is locked, so its wires stay valid. The antenna rounds of the second
   # round place diodes without the npc padding, beside a222oi_1 and and2_0
-  # cells, and a third round on the eco-14 database stopped on seven such
-  # pairs while they were locked (DPL-0033). From the third round on, the
-  # diodes and every cell within neighbour_reach um of a new or resized cell
-  # stay free, except clock cells, and the nets of every cell that moves are
-  # routed again. In the first round, with its 1,900 changed cells, this
-  # freed 26,000 cells, and detailed routing found a moved flop's reset pin
-  # without an access point (DRT-1231).
+  # cells. A third round on the eco-14 database, which holds seven such
+  # pairs, stopped on them while they were locked (DPL-0033). From the
+  # third round on, the diodes and every cell within neighbour_reach um of
+  # a new or resized cell stay free, except clock cells, and the nets of
+  # every cell that moves are routed again. In the first round, with its
+  # 1,900 changed cells, the rule freed 26,000 cells.
   set neighbour_reach 12.0
   set bin [expr {round(50.0 * $dbu)}]
   set reach [expr {round($neighbour_reach * $dbu)}]
