@@ -356,8 +356,8 @@ its own antenna rounds. The antenna repair places diodes without the npc
 padding, beside a222oi_1 and and2_0 cells, so from the third round on the
 diodes are left free in legalization, with every cell within 12 um of a
 new or resized cell except clock cells. With those cells locked, the
-legalizer stopped on the padding check (DPL-0033). The finish stage adds fill cells and
-writes the final database, the DEF and the netlists, and ``flow/gds.py``
+legalizer stopped on the padding check (DPL-0033). The finish stage adds
+fill cells and writes the final database, the DEF and the netlists, and ``flow/gds.py``
 streams the GDS from the DEF with the kit's layer map and the cells' and
 SRAM's drawn layouts.
 

@@ -362,3 +362,73 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 639,209
      - long_nets
+   * - clock 8 (sign-7 scan database, line repeaters on the pclk and clk_tx lines)
+     - clock and hold stages, complete
+     - 47,870 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_round
+   * - route 7 (clock 8)
+     - detailed route
+     - 47,870 (synthesis)
+     - -0.870 (global-route estimate)
+     - -48.590
+     -
+     - 44 (global route), 0 (router)
+     -
+     -
+     - third_round
+   * - eco 15 (route 7 database)
+     - stopped in the first round's detailed route (DRT-1231), twice
+     - 47,870 (synthesis)
+     - -0.494 (own extraction, round start)
+     - -4.759
+     -
+     -
+     -
+     -
+     - third_round
+   * - eco 16 (third-round probes on the eco-14 database)
+     - two stopped (ODB-0370, DPL-0033), one complete
+     - 47,870 (synthesis)
+     - +0.069 (own extraction)
+     - 0.000
+     -
+     - 0 (router)
+     -
+     -
+     - third_round
+   * - eco 17 (route 5 database, three rounds at e728475)
+     - ECO stage, complete
+     - 47,870 (synthesis)
+     - +0.069 (own extraction)
+     - 0.000
+     -
+     - 0 (router)
+     -
+     -
+     - third_round
+   * - sign 10 (make handoff, then signoff run and own checks at e728475; route 5 and eco 17)
+     - whole sign-off run, stopped during drc (rebuilt: models not yet committed; antenna: stale pending row)
+     - 47,870 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - third_round
+   * - sign 11 (signoff run at edbe3fb on the build of sign 10)
+     - whole sign-off run, SIGNOFF OPEN (electrical)
+     - 47,870 (synthesis)
+     - +0.069 (func ss)
+     - 0.000
+     - +0.032
+     - 0 (router), 0 open nets
+     - 0
+     - 639,765
+     - third_round

@@ -11,64 +11,62 @@ block, closed at the ss corner (1.60 V, 100 C), with five clocks and two modes
 
 ![routed layout](doc/pcc_routed.png)
 
-The picture is the routed GDS of run sign 9 (met1 to met5): the SRAM band
+The picture is the routed GDS of run sign 11 (met1 to met5): the SRAM band
 along the south arm, the logic above it and the notch left to the
 demodulator.
 
 ## Status
 
-The design is **not signed off**. The figures come from run sign 9 on the
+The design is **not signed off**. The figures come from run sign 11 on the
 build folder of this session: synthesis to the hold stage as built in run
 sign 7 (commit a989beb and the clock script of 692e11d, no input changed
 since), the route stage of commit 7dfd30d (run route 5), the ECO stage of
-commit 69d37dc (eco 14), then `make handoff THREADS=8`, the views
-committed (c56564b), and `signoff run signoff/pcc.toml -j 8 --record` with
-`make own-checks` beside it at commit 1ec0610. That is what
-`make signoff` runs, without its second hand-off. No whole `make signoff`
-from an empty build folder was run on these scripts (runs/long_nets.rst).
+commit e728475 with its three rounds (eco 17), then `make handoff
+THREADS=8`, the models committed (edbe3fb), and `signoff run
+signoff/pcc.toml -j 8 --record` at edbe3fb; `make own-checks` ran on the
+same database at e728475 (run sign 10, whose sign-off run was stopped
+because the models were not yet committed). That is what `make signoff`
+runs, without its second hand-off. No whole `make signoff` from an empty
+build folder was run on these scripts. Commit e8d998f changed a comment
+of the ECO script after the run (runs/third_round.rst).
 
-Sign 9 ended **SIGNOFF OPEN**: 29 checks passed, among them
-slack (setup and hold met in both modes at ss, tt and ff, worst setup
-+0.039 ns at func ss, hold +0.032 ns), clocks (clock-pin slew 104.64 ps
-at tt against 150 ps), routing, drc, lvs, ir, equiv, gatesim, mutants,
-coverage, faults (6 of 6) and rebuilt (the committed views equal the
-built ones). Two checks stay open in `signoff/pending`, each with its figure
-and cause:
+Sign 11 ended **SIGNOFF OPEN**: 30 checks passed, among them slack (setup
+and hold met in both modes at ss, tt and ff, worst setup +0.069 ns at func
+ss, hold +0.032 ns), antenna (no net), clocks (clock-pin slew 104.67 ps at
+tt against 150 ps), routing, drc, lvs, ir, equiv, gatesim, mutants,
+coverage, faults (6 of 6) and rebuilt (the committed views equal the built
+ones). One check stays open in `signoff/pending` with its figure and
+cause:
 
-- electrical: slew over the 0.5 ns limit on 91 pins at ss in each mode and
-  none at tt or ff (sign 7: 1,108 / 279 / 52), worst 0.680 ns at
-  `clkbuf_0_clk_pclk_port_net/A`. A third of them hang on three clock nets
-  of the clock stage, which the ECO leaves alone (the pclk port line, the
-  clk_tx region above the band, gen_bank[3]'s clk1 feed line); the rest lie
-  on nets that met the limit before the ECO's last round rerouted them or
-  gave them diodes, and on short nets of cells that design repair cannot
-  make stronger;
-- antenna: one net, `gen_bank[3].u_sram/net38433`, breaks the met4
-  side-area ratio at the SRAM pin `addr1[2]` (8,994 against 3,313) after
-  the ECO's antenna rounds. The net of sign 7 (`rst_tx_core_n`) is clean.
+- electrical: slew over the 0.5 ns limit on 63 pins at ss in each mode and
+  none at tt or ff (sign 9: 91, sign 7: 1,108), worst 0.680 ns at
+  `clkbuf_0_clk_pclk_port_net/A`. 33 of them hang on three clock lines of
+  the clock stage, which the ECO leaves alone (the pclk port line, the
+  root of the clk_tx region above the band, gen_bank[3]'s clk1 feed line);
+  the other 30 lie between 0.50 and 0.60 ns on SRAM address and data
+  pins and on short nets of cells that design repair cannot make stronger.
 
-The slew pins went from 1,108 to 91 with two changes: the route stage keeps
-repeaters within 600 um, and the ECO puts repeaters on the routed path of
-every long net with a slew miss, so that they follow the channels the route
-took round the SRAMs (runs/long_nets.rst). Run sign 8, the first run with
-them, put repeaters on two clock nets too and lost the clk_half skew; clock
-nets are now left alone.
+The ECO now has a third repair round after the antenna rounds that close
+its second one; it took the slew pins from 91 to 63 and cleared the last
+antenna net (runs/third_round.rst). A clock-stage fix of the pclk and
+clk_tx lines (repeaters every 700 um, a copy of the overloaded root) was
+built and routed, but the ECO on it stopped on a detailed-routing error
+(DRT-1231, a flop's reset pin without an access point) whose cause was
+not found, so it was not taken.
 
-The own clock script now reads clk_smp at 3.483 ns at ss in both modes (sign 7: 3.526),
-clk_half at 3.432 and clk_sym at 3.104 ns, so the insertion target of
-3.5 ns is met, by 17 ps, on the routes of route 5 and eco 14; the clock
-stage itself did not change. clk_smp skew (0.613 ns against 0.6) and the
+The own clock script reads clk_smp at 3.484 ns at ss in both modes,
+clk_half at 3.433 and clk_sym at 3.104 ns, so the insertion target of
+3.5 ns is met, by 16 ps. clk_smp skew (0.614 ns against 0.6) and the
 crossing spread (0.611 ns against 0.5) still miss (`clock_skew` in
-`signoff/pending`). Release 1.0 is not made, since the block
-is not signed off (doc/release.rst). CI passed in 1,076 s at the last
-landing, against an aim of 20 minutes; `.ci/run` on a clean clone of
-32533e0 with an empty HOME took 1,035 s on the machine of run sign 9.
+`signoff/pending`). Release 1.0 is not made, since the block is not
+signed off (doc/release.rst). CI passed in 1,044 s at the last landing,
+against an aim of 20 minutes.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit.
 
-| Target | Limit | Measured (sign 9) | Source |
+| Target | Limit | Measured (sign 11) | Source |
 | --- | --- | --- | --- |
 | Throughput, residuals per clk_smp cycle | 1.0 | 1.0 | bench `test=workload` |
 | Uplink symbols per clk_tx cycle | at least 0.7 | 1.0 | bench `test=workload` |
@@ -76,29 +74,29 @@ in their commit.
 | Line and branch coverage | 90% | 98.7% and 98.5% | coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants |
 | Logic cells (planned 37,000, ceiling 74,000) | | 47,870 at synthesis, EQ_TAPS = 2 | size |
-| Worst setup slack, both modes, ss / tt / ff | 0 | +0.039 ns (func ss, u_interp/product_q[1][34]_reg) | slack |
+| Worst setup slack, both modes, ss / tt / ff | 0 | +0.069 ns (func ss, u_interp/product_q[1][52]_reg) | slack |
 | Worst hold slack, both modes, ss / tt / ff | 0 | +0.032 ns (shift ff, u_apb/cfg_cfreq[19]_reg) | slack |
-| Slew (SDC 0.5 ns) | none over | 91 / 0 / 0 pins at ss / tt / ff, worst 0.680 ns | electrical (open) |
+| Slew (SDC 0.5 ns) | none over | 63 / 0 / 0 pins at ss / tt / ff, worst 0.680 ns | electrical (open) |
 | Capacitance, fanout | none over | none over | electrical |
-| Clock-pin slew at tt | 150 ps | 104.64 ps | clocks |
-| Antenna | no net | 1 net (gen_bank[3].u_sram/net38433 at the SRAM pin addr1[2], met4 ratio 8,994 against 3,313) | antenna (open) |
-| Clock insertion at ss (own script) | 3.5 ns | 3.483 / 3.432 / 3.104 ns (clk_smp / clk_half / clk_sym, func), ff 1.289 ns | `make clock-figures` |
+| Clock-pin slew at tt | 150 ps | 104.67 ps | clocks |
+| Antenna | no net | no net | antenna |
+| Clock insertion at ss (own script) | 3.5 ns | 3.484 / 3.433 / 3.104 ns (clk_smp / clk_half / clk_sym, func), ff 1.289 ns | `make clock-figures` |
 | Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.611 / 0.234 ns (func), 0.612 / 0.246 ns (shift) | `make clock-figures` (open) |
-| Skew within each clock at ss / ff | 0.6 ns | 0.613 (clk_smp), 0.552 (clk_tx), 0.381 (clk_half), 0.315 (pclk), 0.194 (clk_sym) / 0.227 ns | `make clock-figures` (open) |
+| Skew within each clock at ss / ff | 0.6 ns | 0.614 (clk_smp), 0.551 (clk_tx), 0.381 (clk_half), 0.315 (pclk), 0.194 (clk_sym) / 0.227 ns | `make clock-figures` (open) |
 | Carrier loop latency | 16 clk_smp cycles | 16 at 12 of 12 injections, RTL and final netlist | `make loop-latency` |
 | Scan shift, 8 chains | no error | 598 flops each, 2,018 bits a chain, 0 errors | `make scan-shift`, final netlist |
 | Four-state reset simulation | no unknown control output | 0 unknown events in 4 runs | `make four-state` |
 | Static IR drop | 3% per rail | 0.061% (1.1 mV) on VDD and VSS (est.) | ir |
 | Power at the workload, tt | | 111.7 mW, of which 64.0 mW in the SRAMs (est.) | power |
 | Routing, DRC, LVS | 0 violations, 0 open nets, clean | passed | routing, drc, lvs |
-| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.07% final | `make check-utilization` |
+| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.08% final | `make check-utilization` |
 
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
-with the kit's rules. `runs/signoff.csv` holds the figures that sign 9
+with the kit's rules. `runs/signoff.csv` holds the figures that sign 11
 recorded. The integration notes (doc/integration.rst) give the pins,
-power, clock arrivals and open items of run sign 9.
+power, clock arrivals and open items of run sign 11.
 
 ## Building and testing
 
@@ -122,8 +120,9 @@ bad-input tests of the floorplan and chain checks.
 Every stage saves its database under `build/pcc/` and reruns only when the
 content of its inputs changes. `build/` is not committed. At 8 threads,
 synthesis took 36 s, placement 576 s and the clock stage 279 s (run sign 7),
-routing 1,176 s at 7 threads (route 5) and the two ECO rounds 575 and
-1,309 s (eco 14), so a whole build to the GDS takes a little over an hour;
+routing 1,176 s at 7 threads (route 5) and the three ECO rounds 452, 1,036
+and 741 s (eco 17), so a whole build to the GDS takes about an hour and a
+half;
 the hand-off views take about 10 minutes and the sign-off run about 25.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
