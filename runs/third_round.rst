@@ -55,9 +55,10 @@ routing, twice:
 
    [ERROR DRT-1231] Pin u_apb/snapshot_tinteg\[9\]_reg/RESET_B does not have access point
 
-The flop and its neighbours are where the route stage left them, the pin
-has an access point in the database written just before detailed routing,
-and a fresh session reading that database stops on the same pin. The
+The flop, its neighbours and its reset net (net33283, 13 pins, with its
+wires) are as the route stage left them, the pin has an access point in
+the database written just before detailed routing, and a fresh session
+reading that database stops on the same pin. The
 cause was not found in this session, so the clock change was not taken
 and the closing run goes on from route 5. The change is kept in this
 record only.
