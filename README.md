@@ -60,7 +60,8 @@ clk_half at 3.433 and clk_sym at 3.104 ns, so the insertion target of
 crossing spread (0.611 ns against 0.5) still miss (`clock_skew` in
 `signoff/pending`). Release 1.0 is not made, since the block is not
 signed off (doc/release.rst). CI passed in 1,044 s at the last landing,
-against an aim of 20 minutes.
+against an aim of 20 minutes; `.ci/run` on a clean clone of 5dc151e with
+an empty HOME took 1,019 s on the machine of run sign 11.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
