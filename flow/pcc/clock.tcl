@@ -210,65 +210,8 @@ set pclk_buffer [tree::add_buffer $trunk_master clk_pclk_port [$pclk_term getNet
 tree::move_loads [lmap term [tree::loads [$pclk_term getNet]] {expr {[$term getInst] eq $pclk_buffer ? [continue] : $term}}] \
   [tree::output_net $pclk_buffer]
 
-# long clock lines
-# The pclk line and the line of the clk_tx region above the band run about
-# 1.5 mm from their pins to their registers. Driven by one clkbuf_16 each,
-# they read 0.66 and 0.68 ns of transition at ss after routing in run sign
-# 9. A clkbuf_16 every line_step um along the path, up the pin's channel and
-# across to the loads, takes each stretch. The loads move to the last one.
-set line_step 700.0
-proc line_repeaters {driver prefix} {
-  set net [tree::output_net $driver]
-  set loads [tree::loads $net]
-  lassign [tree::location $driver] start_x start_y
-  lassign [tree::centroid $loads] end_x end_y
-  set rise [expr {$end_y - $start_y}]
-  set run [expr {$end_x - $start_x}]
-  set length [expr {abs($rise) + abs($run)}]
-  set count [expr {int($length / $::line_step)}]
-  set repeaters {}
-  for {set step 1} {$step <= $count} {incr step} {
-    set along [expr {$step * $::line_step}]
-    if {$along <= abs($rise)} {
-      set x $start_x
-      set y [expr {$start_y + ($rise < 0 ? -$along : $along)}]
-    } else {
-      set across [expr {$along - abs($rise)}]
-      set x [expr {$start_x + ($run < 0 ? -$across : $across)}]
-      set y $end_y
-    }
-    set repeater [tree::add_buffer $::trunk_master ${prefix}_line_$step $net $x $y]
-    lappend repeaters $repeater
-    set net [tree::output_net $repeater]
-  }
-  if {[llength $repeaters]} {
-    tree::move_loads $loads $net
-  }
-  puts [format "clock: %s line of %.0f um, %d repeaters" $prefix $length $count]
-  return $repeaters
-}
-
-set lines {}
-set tx_lines {}
-foreach net $tx_nets {
-  set driver [[tree::driver $net] getInst]
-  set repeaters [line_repeaters $driver [$driver getName]]
-  if {[llength $repeaters]} {
-    lappend lines $driver {*}$repeaters
-  }
-  lappend tx_lines [expr {[llength $repeaters] ? [tree::output_net [lindex $repeaters end]] : $net}]
-}
-set tx_nets $tx_lines
-set pclk_repeaters [line_repeaters $pclk_buffer clk_pclk]
-lappend lines {*}$pclk_repeaters
-if {[llength $pclk_repeaters]} {
-  lappend lines $pclk_buffer
-  set pclk_buffer [lindex $pclk_repeaters end]
-}
-
 set region_nets [concat $quadrant_nets [dict get $divided_nets clk_half] [dict get $divided_nets clk_sym] $tx_nets]
-set region_buffers [concat [lmap net $region_nets {[tree::driver $net] getInst}] $pclk_buffer $lines]
-set region_buffers [lsort -unique $region_buffers]
+set region_buffers [concat [lmap net $region_nets {[tree::driver $net] getInst}] $pclk_buffer]
 stage::connect_supplies
 set_dont_touch [get_cells [lmap inst [concat $trunk $branch $region_buffers] {$inst getName}]]
 estimate_parasitics -placement
@@ -414,39 +357,6 @@ foreach root $tx_nets {
   }
 }
 puts "clock: $far_buffers leaf buffers for far clk_tx sinks"
-
-# far buffers on a crowded net
-# The far buffers hang on their leaf's input net. Above the band that net
-# drove its eight leaves and nine far buffers in clock 7, 17 clkbuf_16 over
-# 1,074 um, and read 0.66 ns of transition at ss in run sign 9. Where a net
-# carries more than clone_fanout buffers, a copy of its driver at the far
-# buffers' centroid takes them.
-set clone_fanout 12
-foreach root $tx_nets {
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set buffers {}
-    set far_loads {}
-    foreach term [tree::loads $net] {
-      set inst [$term getInst]
-      if {[string match *clkbuf* [[$inst getMaster] getName]]} {
-        lappend buffers $term
-        lappend pending [tree::output_net $inst]
-        if {[string match *_far_* [$inst getName]]} {
-          lappend far_loads $term
-        }
-      }
-    }
-    if {[llength $buffers] <= $clone_fanout || ![llength $far_loads]} continue
-    set driver [[tree::driver $net] getInst]
-    lassign [tree::centroid $far_loads] x y
-    set copy [tree::add_buffer [[$driver getMaster] getName] [$driver getName]_far [[$driver findITerm A] getNet] $x $y]
-    tree::move_loads $far_loads [tree::output_net $copy]
-    puts [format "clock: %d far buffers of %s moved to %s at %.0f %.0f" [llength $far_loads] [$net getName] [$copy getName] $x $y]
-  }
-}
 
 # sram clock pins
 # Each pin gets a line of its own from its clock's root: a clkbuf_16 beside
@@ -631,11 +541,6 @@ for {set step 0} {$step < 12} {incr step} {
 }
 
 # sram clock pins up to their clock's mean arrival
-# On a line longer than line_step the delay is a clkbuf_16 halfway along,
-# so it also repeats the line. gen_bank[3]'s clk1 line, 1,397 um on the
-# estimate and one stage short of a repeater, got a clkbuf_4 at its far
-# end, and its one clkbuf_16 drove 1,950 um of routed wire and 11 diodes
-# at 0.60 ns of transition in run sign 11.
 foreach {term buffer} $sram_feeds {
   set clock [expr {[[$term getMTerm] getName] eq "clk0" ? "clk_tx" : "clk_half"}]
   set pin [get_pins [tree::pin_name $term]]
@@ -644,16 +549,9 @@ foreach {term buffer} $sram_feeds {
     set arrival [tree::mean_arrival [list $pin]]
     if {$arrival > $target - 0.1} break
     set input [$buffer findITerm A]
-    lassign [tree::location $buffer] x y
-    lassign [tree::location [[tree::driver [$input getNet]] getInst]] driver_x driver_y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $line_step} {
-      tree::insert_delay $trunk_master [$buffer getName]_delay [$input getNet] [list $input] \
-        [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
-    } else {
-      lassign [$buffer getLocation] x y
-      tree::insert_delay $branch_delay_master [$buffer getName]_delay [$input getNet] [list $input] \
-        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0 * ($step + 1)}]
-    }
+    lassign [$buffer getLocation] x y
+    tree::insert_delay $branch_delay_master [$buffer getName]_delay [$input getNet] [list $input] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0 * ($step + 1)}]
     estimate_parasitics -placement
   }
   puts [format "clock: %s at %.3f, %s mean %.3f" [tree::pin_name $term] $arrival $clock $target]

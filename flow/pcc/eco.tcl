@@ -363,82 +363,6 @@ proc route_repeaters {block nets max_path step cell} {
   return [list $count $inserted]
 }
 
-# Wires ending on a pin at a routing tile's edge
-# Detailed routing splits every wire where it crosses the edge of a tile
-# of its workers, which lie on the global-route grid. Where such an end lies
-# on a pin shape of its own net away from the pin's access point (a met1
-# wire along a flop's RESET_B bar), the next incremental run gives that
-# pin to the tile beyond the edge, which holds none of its access points,
-# and stops (DRT-1231, eco 15). These wires are removed, and their nets are
-# routed again on their guides.
-proc pin_edge_wires {block} {
-  set grid [$block getGCellGrid]
-  set lines_x [dict create]
-  set lines_y [dict create]
-  foreach x [$grid getGridX] { dict set lines_x $x 1 }
-  foreach y [$grid getGridY] { dict set lines_y $y 1 }
-  set removed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set ends {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while 1 {
-      set op [$decoder next]
-      if {$op == $odb::dbWireDecoder_END_DECODE} break
-      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
-        lassign [$decoder getPoint] x y
-        if {[dict exists $lines_x $x] || [dict exists $lines_y $y]} {
-          lappend ends [list [[$decoder getLayer] getName] $x $y]
-        }
-      }
-    }
-    if {![llength $ends] || ![pin_edge_hit $net $ends]} continue
-    odb::dbWire_destroy $wire
-    incr removed
-  }
-  puts "eco: $removed nets with a wire end on a pin at a tile edge, routed again"
-}
-
-# whether one of the ends lies on a pin shape of the net, off its access point
-proc pin_edge_hit {net ends} {
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] origin_x origin_y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set orient [$inst getOrient]
-    set access {}
-    foreach point [$iterm getPrefAccessPoints] {
-      lassign [$point getPoint] x y
-      lappend access [list [expr {$x + $origin_x}] [expr {$y + $origin_y}]]
-    }
-    foreach end $ends {
-      lassign $end layer x y
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      if {[list $x $y] in $access} continue
-      foreach mpin [[$iterm getMTerm] getMPins] {
-        foreach shape [$mpin getGeometry] {
-          if {[[$shape getTechLayer] getName] ne $layer} continue
-          lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x0 y0 x1 y1
-          switch $orient {
-            MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-            MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-            R180 { lassign [list [expr {$width - $x1}] [expr {$width - $x0}] [expr {$height - $y1}] [expr {$height - $y0}]] x0 x1 y0 y1 }
-          }
-          if {$x >= $x0 + $origin_x && $x <= $x1 + $origin_x && $y >= $y0 + $origin_y && $y <= $y1 + $origin_y} {
-            return 1
-          }
-        }
-      }
-    }
-  }
-  return 0
-}
-
 # nets with a pin over the slew limit on the present parasitics
 proc slew_violator_nets {report} {
   report_check_types -max_slew -violators > $report
@@ -680,7 +604,6 @@ if {$repair} {
   }
   puts "eco: round $round, [dict size $moved] cells moved or resized, $rerouted nets to route again"
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco_$round.rpt
-  pin_edge_wires $block
   detailed_route -output_drc $reports/eco_drc_timing_$round.rpt -verbose 1
 }
 
@@ -696,7 +619,6 @@ if {$last_round} {
     # mouth as congested, and detailed routing then refuses them (DRT-0352).
     repair_antennas -allow_congestion
     stage::connect_supplies
-    pin_edge_wires $block
     detailed_route -output_drc $reports/eco_drc_$antenna_round.rpt -verbose 1
     incr antenna_round
   }
