@@ -2,14 +2,14 @@
 Release 1.0
 ==============
 
-Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 11,
-``signoff run signoff/pcc.toml -j 8 --record`` at commit edbe3fb on the
-database of route 5 and eco 17, ended SIGNOFF OPEN with one check
-open, and the project's own clock script misses the skew and crossing
-targets. The release is made with ``signoff run signoff/pcc.toml
---release`` after ``make signoff`` and ``make handoff`` once a whole run
-gives SIGNOFF PASS. This page gives the state of each part of 1.0 at run
-sign 11.
+Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 12,
+one whole ``make signoff THREADS=8`` on a clean clone of commit b3ee305 with
+an empty build folder, ended SIGNOFF OPEN with one check open, and the
+project's own clock script misses the skew and crossing targets. The
+release run on its build, ``signoff run signoff/pcc.toml --release``, fails
+on the open item (below). The release is made with that command after
+``make signoff`` and ``make handoff`` once a whole run gives SIGNOFF PASS.
+This page gives the state of each part of 1.0 at run sign 12.
 
 Views
 =====
@@ -28,20 +28,20 @@ View                                                   Written by               
 ``pcc_func.sdc``, ``pcc_shift.sdc``, ``pcc_model.sdc`` ``flow/handoff_sdc.tcl`` no
 ====================================================== ======================== =================
 
-In run sign 11 the abstract matched the database (``scripts/check_lef.tcl``),
+In run sign 12 the abstract matched the database (``scripts/check_lef.tcl``),
 the ss model matched the block's own timing on 538 arcs within 2 ps
 (``scripts/check_liberty.tcl``), and the sign-off command's rebuilt check
 found the committed abstract and models equal to the built ones. Each view
-script failed on its bad input on the views of run sign 11
-(``make check-views-fault``: the abstract over the notch, the stand-alone
-SDC with the mean arrival left in, the ss model with a late ``res_valid``).
-The three view faults of ``signoff/pcc.toml`` are planted only by a release
-run, which has not been made.
+script failed on its bad input in the release run of sign 12 (the abstract
+over the notch, the stand-alone SDC with the mean arrival left in, the ss
+model with a late ``res_valid``), as it did on the views of run sign 11
+with ``make check-views-fault``.
 
 Sign-off by check
 =================
 
-Run sign 11, ``signoff run signoff/pcc.toml -j 8 --record``:
+Run sign 12, ``signoff run signoff/pcc.toml -j 8 --record`` inside ``make
+signoff``:
 
 ======================== ======== ====================================================
 Check                    Result   Figure
@@ -72,7 +72,7 @@ constrained, sdc         pass
 exceptions               pass
 drc, lvs                 pass
 goals                    pass     die area 7.428 mm2 against at most 7.430 mm2
-faults                   pass     6 of 6 caught (the three view faults only at a release)
+faults                   pass     6 of 6 caught (11 of 11 in the release run)
 frozen, levels           n/a      nothing frozen, no hardened level
 record                   n/a      figures recorded in runs/signoff.csv
 ======================== ======== ====================================================
@@ -80,11 +80,10 @@ record                   n/a      figures recorded in runs/signoff.csv
 Own checks
 ==========
 
-``make own-checks`` ran on the same database at commit e728475 (run
-sign 10).
+``make own-checks`` ran inside ``make signoff`` of run sign 12.
 
 ================================ ======== ==============================================
-Check                            Result   Figure (run sign 11)
+Check                            Result   Figure (run sign 12)
 ================================ ======== ==============================================
 clock insertion, ss              pass     clk_smp 3.484 ns, clk_half 3.433 ns, clk_sym
                                           3.104 ns against 3.5 ns
@@ -96,6 +95,37 @@ carrier loop latency             pass     16 cycles, RTL and final netlist
 scan shift                       pass     8 chains of 598 flops, 0 errors
 four-state reset simulation      pass     0 unknown events in 4 runs
 ================================ ======== ==============================================
+
+Release run
+===========
+
+``signoff run signoff/pcc.toml --release -j 8`` ran on the build of sign 12
+at b3ee305 and ended::
+
+   SIGNOFF FAIL pcc (not signed off): 31 passed; failed: electrical; not applicable: frozen, levels
+
+Under the release bars the open electrical item fails. Every other check
+passed as in sign 12, the record check found the 20 figures of
+runs/signoff.csv again, and the faults check planted all 11 bad inputs of
+``signoff/pcc.toml``, the release ones among them. Each own or view script
+failed on its bad input with its message:
+
+====================== ============================= ======================================
+Fault                  Check                         Message
+====================== ============================= ======================================
+grown_logic            utilization                   not within
+late_step              carrier loop latency          carrier loop latency 20
+pslverr_no_reset       four-state reset simulation   unknown pready, pslverr
+cut_link               scan shift                    breaks after
+enable_stuck           scan shift                    mismatch chain
+delayed_sram_clock     clock figures                 clk_half skew
+sram_flipped           floorplan                     column 3 needs MY
+sram_off_grid          floorplan                     above the 6.9 um grid
+covered_notch          abstract LEF                  is not the die's outline
+mean_arrival_left      stand-alone SDC               'mean_clock_arrival' is left in
+late_residual          ss Liberty model              res_valid rise: output from the
+                                                     rising edge of clk_smp
+====================== ============================= ======================================
 
 Open items
 ==========

@@ -432,3 +432,63 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 639,765
      - third_round
+   * - sign 12 (make signoff THREADS=8 on a clean clone of b3ee305, empty build folder)
+     - whole make signoff, SIGNOFF OPEN (electrical); own checks pass but clock_skew
+     - 47,870 (synthesis)
+     - +0.069 (func ss)
+     - 0.000
+     - +0.032
+     - 40 (global route), 0 (router), 0 open nets
+     - 0
+     - 639,765
+     - clock_lines
+   * - clock 9 (sign 13: line repeaters on the pclk and clk_tx lines, mid-line SRAM clock delays)
+     - clock and hold stages, complete
+     - 47,870 (synthesis)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - clock_lines
+   * - route 8 (sign 13, clock 9)
+     - detailed route
+     - 47,870 (synthesis)
+     - -0.887 (global-route estimate)
+     - -48.866
+     - 
+     - 85 (global route), 0 (router)
+     - 
+     - 
+     - clock_lines
+   * - eco 18 (sign 13, route 8, tile-edge rule of 0c64ffe)
+     - three rounds, complete
+     - 47,870 (synthesis)
+     - +0.069 (own extraction)
+     - 0.000
+     - 
+     - 
+     - 
+     - 
+     - clock_lines
+   * - sign 13 (make signoff THREADS=8 on a clean clone of 0c64ffe, empty build folder)
+     - whole make signoff, SIGNOFF FAIL (slack: hold -0.018 ns at shift ff; rebuilt: new models); electrical 34 pins at ss, 3 at tt; taken back
+     - 47,870 (synthesis)
+     - +0.070 (func ss)
+     - 0.000
+     - -0.018 (shift ff)
+     - 0 (router)
+     - 0
+     - 634,949
+     - clock_lines
+   * - release 1 (signoff run --release on the build of sign 12)
+     - whole sign-off run under the release bars, SIGNOFF FAIL (electrical open); faults 11 of 11
+     - 47,870 (synthesis)
+     - +0.069 (func ss)
+     - 0.000
+     - +0.032
+     - 0 (router), 0 open nets
+     - 0
+     - 639,765
+     - clock_lines

@@ -11,63 +11,58 @@ block, closed at the ss corner (1.60 V, 100 C), with five clocks and two modes
 
 ![routed layout](doc/pcc_routed.png)
 
-The picture is the routed GDS of run sign 11 (met1 to met5): the SRAM band
-along the south arm, the logic above it and the notch left to the
-demodulator.
+The picture is the routed GDS of run sign 11 (met1 to met5), whose
+database run sign 12 rebuilt byte for byte: the SRAM band along the south
+arm, the logic above it and the notch left to the demodulator.
 
 ## Status
 
-The design is **not signed off**. The figures come from run sign 11 on the
-build folder of this session: synthesis to the hold stage as built in run
-sign 7 (commit a989beb and the clock script of 692e11d, no input changed
-since), the route stage of commit 7dfd30d (run route 5), the ECO stage of
-commit e728475 with its three rounds (eco 17), then `make handoff
-THREADS=8`, the models committed (edbe3fb), and `signoff run
-signoff/pcc.toml -j 8 --record` at edbe3fb; `make own-checks` ran on the
-same database at e728475 (run sign 10, whose sign-off run was stopped
-because the models were not yet committed). That is what `make signoff`
-runs, without its second hand-off. No whole `make signoff` from an empty
-build folder was run on these scripts. Commit e8d998f changed a comment
-of the ECO script after the run (runs/third_round.rst).
+The design is **not signed off**. The figures come from run sign 12, one
+whole `make signoff THREADS=8` on a clean clone of commit b3ee305 with
+`build/` linked to an empty folder (103 minutes). Later commits change
+documents and records only, so the flow is that of b3ee305. Sign 12 rebuilt the
+databases of run sign 11 byte for byte, from the synthesized netlist to
+the final database, so its figures are those of sign 11.
 
-Sign 11 ended **SIGNOFF OPEN**: 30 checks passed, among them slack (setup
+Sign 12 ended **SIGNOFF OPEN**: 30 checks passed, among them slack (setup
 and hold met in both modes at ss, tt and ff, worst setup +0.069 ns at func
 ss, hold +0.032 ns), antenna (no net), clocks (clock-pin slew 104.67 ps at
 tt against 150 ps), routing, drc, lvs, ir, equiv, gatesim, mutants,
-coverage, faults (6 of 6) and rebuilt (the committed views equal the built
-ones). One check stays open in `signoff/pending` with its figure and
+coverage, faults (6 of 6) and rebuilt (the committed views are the ones it
+built). One check stays open in `signoff/pending` with its figure and
 cause:
 
 - electrical: slew over the 0.5 ns limit on 63 pins at ss in each mode and
-  none at tt or ff (sign 9: 91, sign 7: 1,108), worst 0.680 ns at
-  `clkbuf_0_clk_pclk_port_net/A`. 33 of them hang on three clock lines of
-  the clock stage, which the ECO leaves alone (the pclk port line, the
-  root of the clk_tx region above the band, gen_bank[3]'s clk1 feed line);
-  the other 30 lie between 0.50 and 0.60 ns on SRAM address and data
-  pins and on short nets of cells that design repair cannot make stronger.
+  none at tt or ff, worst 0.680 ns at `clkbuf_0_clk_pclk_port_net/A`. 33
+  of them hang on three clock lines of the clock stage, which the ECO
+  leaves alone (the pclk port line, the root of the clk_tx region above
+  the band, gen_bank[3]'s clk1 feed line); the other 30 lie between 0.50
+  and 0.60 ns on SRAM address and data pins and on short nets of cells
+  that design repair cannot make stronger.
 
-The ECO now has a third repair round after the antenna rounds that close
-its second one; it took the slew pins from 91 to 63 and cleared the last
-antenna net (runs/third_round.rst). A clock-stage fix of the pclk and
-clk_tx lines (repeaters every 700 um, a copy of the overloaded root) was
-built and routed, but the ECO on it stopped on a detailed-routing error
-(DRT-1231, a flop's reset pin without an access point) whose cause was
-not found, so it was not taken.
+The own checks of sign 12 pass, except the clock script's skew figures:
+clk_smp skew 0.614 ns against 0.6 and the crossing spread 0.611 ns
+against 0.5 (`clock_skew` in `signoff/pending`, after three clock
+attempts). The insertion target of 3.5 ns is met: clk_smp 3.484 ns at ss
+in both modes, clk_half 3.433 and clk_sym 3.104 ns.
 
-The own clock script reads clk_smp at 3.484 ns at ss in both modes,
-clk_half at 3.433 and clk_sym at 3.104 ns, so the insertion target of
-3.5 ns is met, by 16 ps. clk_smp skew (0.614 ns against 0.6) and the
-crossing spread (0.611 ns against 0.5) still miss (`clock_skew` in
-`signoff/pending`). Release 1.0 is not made, since the block is not
-signed off (doc/release.rst). CI passed in 1,044 s at the last landing,
-against an aim of 20 minutes; `.ci/run` on a clean clone of 5dc151e with
-an empty HOME took 1,019 s on the machine of run sign 11.
+Run sign 13 tried a clock-stage fix of the pclk and clk_tx lines, with a
+mid-line driver on gen_bank[3]'s clk1 line and an ECO rule that routes
+round the detailed-routing stop which had blocked the fix before
+(DRT-1231, a router fault at the edges of its tiles, found here). It took the slew pins from 63 to 34,
+but the pclk line was routed round channel 3-4, the later pclk tree missed
+hold by 0.018 ns at shift ff and gen_bank[3]'s clk1 pin reached 3.541 ns,
+over the insertion limit, so those scripts were taken back and sign 12
+stays the closing run (runs/clock_lines.rst). Release 1.0 is not made, since the
+block is not signed off; the release run of sign 12 fails on the open
+item (doc/release.rst). CI passed in 969 s at the last landing, against
+an aim of 20 minutes.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit.
 
-| Target | Limit | Measured (sign 11) | Source |
+| Target | Limit | Measured (sign 12) | Source |
 | --- | --- | --- | --- |
 | Throughput, residuals per clk_smp cycle | 1.0 | 1.0 | bench `test=workload` |
 | Uplink symbols per clk_tx cycle | at least 0.7 | 1.0 | bench `test=workload` |
@@ -95,9 +90,10 @@ in their commit.
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
-with the kit's rules. `runs/signoff.csv` holds the figures that sign 11
-recorded. The integration notes (doc/integration.rst) give the pins,
-power, clock arrivals and open items of run sign 11.
+with the kit's rules. `runs/signoff.csv` holds the figures that sign 12
+recorded (the same as sign 11's). The integration notes
+(doc/integration.rst) give the pins, power, clock arrivals and open items
+of run sign 12.
 
 ## Building and testing
 
@@ -120,11 +116,10 @@ bad-input tests of the floorplan and chain checks.
 
 Every stage saves its database under `build/pcc/` and reruns only when the
 content of its inputs changes. `build/` is not committed. At 8 threads,
-synthesis took 36 s, placement 576 s and the clock stage 279 s (run sign 7),
-routing 1,176 s at 7 threads (route 5) and the three ECO rounds 452, 1,036
-and 741 s (eco 17), so a whole build to the GDS takes about an hour and a
-half;
-the hand-off views take about 10 minutes and the sign-off run about 25.
+synthesis took 34 s, placement 682 s, the clock stage 292 s, routing
+886 s and the three ECO rounds 454, 1,038 and 692 s in run sign 12, and
+the whole `make signoff` with the hand-off views, the sign-off run and the
+own checks 103 minutes.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout,
