@@ -141,9 +141,58 @@ The Liberty models differ from the committed ones, as expected of a new
 clock tree.
 
 A failed hold check and a missed insertion limit are worse than the slew
-pins that the change removed, so the clock and ECO scripts went back to those of b3ee305 (544146b), and
-sign 12 stays the closing run. For the next attempt: keep the pclk line
-out of channel 3-4 above the lower SRAM row, or give its pieces a route
-of their own before the signal nets; find why the ECO's path repeaters
-pass over net37123; and repair hold on the routed extraction after the
-clock lines change.
+pins that the change removed, so the clock and ECO scripts went back to
+those of b3ee305 (544146b), and sign 12 stays the closing run.
+
+The ECO passed over net37123 because the input of ``wire38002``, a buf_8,
+lies 5.08 um from the nearest node of the net's decoded wire (its end at
+the antenna diode), and the path repeaters take a load only within 5 um;
+the diode alone is left, which does not count as the far load, so the
+1,615 um path got no repeater.
+
+Probe: clock 10, route 9, eco 19
+================================
+
+A probe in a work tree of 0c64ffe, on the scan database of sign 13 at 6
+threads, kept the clk_tx line repeaters, the copy of the crowded clk_tx
+root and the ECO's tile-edge rule, left the pclk line and the SRAM line
+delays as in b3ee305, and let the path repeaters take loads within 20 um
+of the wire. Route 9 ended with no violation (global-route overflow 108,
+-0.831 ns on the global-route estimate), and the ECO's three rounds
+completed (585, 1,268 and 482 s) with setup +0.093 ns and 42 slew pins on
+its own extraction. ``signoff run --only slack,electrical,clocks,antenna``
+and ``make clock-figures`` on its final database:
+
+======================================== ================ ================
+Figure                                   Sign 12          Probe
+======================================== ================ ================
+slew pins at ss / tt / ff                63 / 0 / 0       42 / 0 / 0
+worst slew at ss                         0.680 ns         0.696 ns
+capacitance pins                         0                0
+setup, worst (func ss)                   +0.069 ns        +0.093 ns
+hold, worst                              +0.032 ns        +0.028 ns
+clock-pin slew at tt                     104.67 ps        106.29 ps
+antenna                                  no net           no net
+clk_smp insertion, ss                    3.484 ns         3.489 ns
+clk_half insertion, ss                   3.433 ns         3.403 ns
+clk_smp skew, ss                         0.614 ns         0.645 ns
+clk_tx skew, ss                          0.551 ns         0.606 ns
+crossing spread, ss                      0.611 ns         0.645 ns
+======================================== ================ ================
+
+Of the 42 pins, 2 are on the pclk line and 13 on gen_bank[3]'s clk1 line,
+as in sign 12; the clk_tx lines are gone. The later clk_tx registers now
+lead gen_bank[4]'s write port by 0.606 ns (``u_hbuf_wr/wr_en[0]_reg``
+against ``clk0``), past the 0.6 ns skew limit, and the clk_smp skew and
+crossing spread grew by 0.03 ns. The sign-off run covered only the four
+checks named; drc, lvs, the views and the own checks other than the
+clock script were not run on the probe. Its scripts were not committed.
+
+For the next attempt: balance the write ports to the later clk_tx
+registers (the clock stage brings the registers to the latest write port
+only from below); keep the pclk line out of channel 3-4 above the lower
+SRAM row or route its pieces before the signal nets; a driver halfway
+along gen_bank[3]'s clk1 line only together with a shorter line ahead of
+it, since on its own it put the pin at 3.541 ns; the 20 um load rule of
+the path repeaters; and hold repair on the routed extraction after any
+change of the clock lines.

@@ -492,3 +492,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 639,765
      - clock_lines
+   * - probe: clock 10, route 9, eco 19 (work tree of 0c64ffe without the pclk and SRAM line changes, 20 um load rule; sign-13 scan database)
+     - final database; signoff run of slack, electrical, clocks and antenna only; own clock script misses clk_tx skew 0.606 ns
+     - 47,870 (synthesis)
+     - +0.093 (func ss)
+     - 0.000
+     - +0.028
+     - 108 (global route), 0 (router)
+     -
+     -
+     - clock_lines
