@@ -56,7 +56,8 @@ over the insertion limit, so those scripts were taken back and sign 12
 stays the closing run (runs/clock_lines.rst). Release 1.0 is not made, since the
 block is not signed off; the release run of sign 12 fails on the open
 item (doc/release.rst). CI passed in 969 s at the last landing, against
-an aim of 20 minutes.
+an aim of 20 minutes; `.ci/run` on a clean clone of 33d5e43 with an empty
+HOME passed in 925 s on this machine.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
