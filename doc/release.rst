@@ -2,14 +2,16 @@
 Release 1.0
 ==============
 
-Release 1.0 of ``pcc`` is not made. The block is not signed off: run sign 12,
-one whole ``make signoff THREADS=8`` on a clean clone of commit b3ee305 with
-an empty build folder, ended SIGNOFF OPEN with one check open, and the
-project's own clock script misses the skew and crossing targets. The
-release run on its build, ``signoff run signoff/pcc.toml --release``, fails
-on the open item (below). The release is made with that command after
-``make signoff`` and ``make handoff`` once a whole run gives SIGNOFF PASS.
-This page gives the state of each part of 1.0 at run sign 12.
+Release 1.0 of ``pcc`` is made from run sign 12, one whole ``make signoff
+THREADS=8`` on a clean clone of commit b3ee305 with an empty build folder.
+The flow of the release is that of b3ee305, and its views are the ones that
+sign 12 built and ``views/`` holds. Release 1.0 is **not signed off**. Sign 12
+ended SIGNOFF OPEN with the electrical check open, the project's own clock
+script misses the clk_smp skew and crossing targets, and the release run on
+its build, ``signoff run signoff/pcc.toml --release``, fails on the open
+item (below). Both items had missed three attempts each when the release
+was made, and they stand in ``signoff/pending`` with their figures. This page
+gives each part of 1.0 at run sign 12.
 
 Views
 =====

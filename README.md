@@ -53,9 +53,13 @@ round the detailed-routing stop which had blocked the fix before
 but the pclk line was routed round channel 3-4, the later pclk tree missed
 hold by 0.018 ns at shift ff and gen_bank[3]'s clk1 pin reached 3.541 ns,
 over the insertion limit, so those scripts were taken back and sign 12
-stays the closing run (runs/clock_lines.rst). Release 1.0 is not made, since the
-block is not signed off; the release run of sign 12 fails on the open
-item (doc/release.rst). CI passed in 969 s at the last landing, against
+stays the closing run (runs/clock_lines.rst).
+
+Release 1.0 is made from run sign 12, on the flow of b3ee305, with the
+views that sign 12 built and `views/` holds. It is **not signed off**: the
+electrical check is open, the own clock script misses the clk_smp skew and
+crossing targets, and the release run of sign 12 fails on the open item
+(doc/release.rst). CI passed in 969 s at the last landing, against
 an aim of 20 minutes; `.ci/run` on a clean clone of 33d5e43 with an empty
 HOME passed in 925 s on this machine.
 
@@ -138,7 +142,7 @@ command and judge only what it does not measure.
 | doc/physical.rst | floorplan, channels, pins, power grid, scan chains, clock trees, routing and the flow |
 | doc/design_review.rst | design review findings and what covers each |
 | doc/integration.rst | integration notes for the modem top: outline, pins, power, clocks, resets, budgets, test, views |
-| doc/release.rst | release 1.0: views, sign-off result by check, own checks and open items |
+| doc/release.rst | release 1.0 (not signed off): views, sign-off result by check, own checks and open items |
 | tb/README.rst | testbench runs and what each checks |
 | runs/ | table of flow runs and a record of each run that decided something |
 | signoff/pending | what is not met yet, with its figure and cause |
