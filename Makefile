@@ -16,7 +16,8 @@ SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
 CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
 ROUTE_TCL := $(COMMON_TCL) flow/pcc/route.tcl
-ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl flow/pcc/extract.tcl
+ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl flow/pcc/extract.tcl flow/lib/routed.tcl
+ECO_FINAL_TCL := $(COMMON_TCL) flow/pcc/eco_final.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl flow/lib/routed.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 FINISH_TCL := $(COMMON_TCL) flow/pcc/finish.tcl
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 LEF_FILES := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -25,7 +26,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan place scan clock route eco final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
+.PHONY: synth floorplan place scan clock route eco eco-final final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
 .PHONY: handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
@@ -81,6 +82,7 @@ scan: $(BUILD)/scan.odb
 clock: $(BUILD)/clock.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
+eco-final: $(BUILD)/eco_final.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -134,8 +136,24 @@ $(BUILD)/eco.odb: $(BUILD)/digest/eco
 	    $(OPENROAD) -log $(BUILD)/logs/eco_$$round.log flow/pcc/eco.tcl > /dev/null || exit 1; \
 	done
 
-$(BUILD)/digest/final: FORCE | $(BUILD)/eco.odb
-	$(call digest,$(FINISH_TCL) $(BUILD)/eco.odb)
+# last fixes on the extraction of the ECO's last round
+$(BUILD)/digest/eco_final: FORCE | $(BUILD)/eco.odb
+	$(call digest,$(ECO_FINAL_TCL) constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(BUILD)/eco.odb $(BUILD)/eco_after.spef,$(ECO_FINAL_HOLD))
+
+# hold at ff after the fixes, one mode a session: mode:source:target
+ECO_FINAL_HOLD := shift:eco_final_changes:eco_final_shift func:eco_final_shift:eco_final
+
+$(BUILD)/eco_final.odb: $(BUILD)/digest/eco_final
+	/usr/bin/time -f 'eco final %e s' -o $(BUILD)/logs/eco_final.time $(OPENROAD) -log $(BUILD)/logs/eco_final.log flow/pcc/eco_final.tcl > /dev/null
+	@for session in $(ECO_FINAL_HOLD); do \
+	  IFS=: read mode source target <<< "$$session"; \
+	  echo "eco final hold, $$mode at ff"; \
+	  MODE=$$mode SOURCE=$$source TARGET=$$target \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_final_hold_$$mode.log flow/pcc/eco_final_hold.tcl > /dev/null || exit 1; \
+	done
+
+$(BUILD)/digest/final: FORCE | $(BUILD)/eco_final.odb
+	$(call digest,$(FINISH_TCL) $(BUILD)/eco_final.odb)
 
 $(BUILD)/final.odb: $(BUILD)/digest/final
 	/usr/bin/time -f 'final %e s' -o $(BUILD)/logs/final.time $(OPENROAD) -log $(BUILD)/logs/final.log flow/pcc/finish.tcl

@@ -361,6 +361,44 @@ fill cells and writes the final database, the DEF and the netlists, and ``flow/g
 streams the GDS from the DEF with the kit's layer map and the cells' and
 SRAM's drawn layouts.
 
+The last ECO (``flow/pcc/eco_final.tcl``) works on the extraction of the
+ECO's last round and routes again only the nets that it changes, since a
+change of the clock stage reroutes the whole block and moves every
+arrival. In order:
+
+* Clock lines with a slew miss (the pclk line from its port buffer, the
+  clk_tx region line from the pin to the root above the band, gen_bank[3]'s
+  clk1 feed line) get a clkbuf_16 on their own routed path, at most
+  1,400 um apart, so the pieces keep the channel that the line took. Run
+  sign 13 had placed such repeaters in the clock stage, and the router took
+  the pclk line's middle piece 2,439 um round channel 3-4. An SRAM clock
+  pin that arrives later than before loses the delay cell ahead of its
+  buffer.
+* Every leaf buffer of ``clk_smp``, ``clk_half`` and ``clk_sym`` whose
+  crossing flops arrive more than 0.47 ns ahead of the latest crossing
+  flop, or whose sinks arrive more than 0.57 ns ahead of their clock's
+  latest sink, gets a clkbuf_1 ahead of it, in up to three passes and in
+  both modes. Only early leaves move, so the latest arrival and the
+  insertion stay. After routing, the south-west quadrants of ``clk_smp``
+  and ``clk_sym`` led the latest clk_smp registers by up to 0.61 ns,
+  which the clock stage had balanced on its estimate.
+* Signal nets over 0.48 ns get repeaters on routed paths over 300 um, the
+  next drive strength of their driver, or a buf_4 beside a driver at its
+  largest size for every load but the one on the worst path. Each
+  a222oi_1 over 0.42 ns, which has no stronger size, is split into an
+  a22o_2 and an a21oi_2 of the same function.
+* Setup is repaired by sizing and pin swaps, with no new buffers and no
+  clones.
+* A crowded clock driver (the clk_tx root above the band, 17 clkbuf_16
+  over 1,074 um) gets a copy fed from its own input at the centroid of its
+  farther loads.
+
+Unchanged cells are locked while the new ones are legalized, the changed
+nets are routed as in the ECO, and the antennas are checked again. Hold is
+then repaired at ff on a new extraction, shift mode first, one mode a
+session. The copied clk_tx root brings the registers above the band
+earlier, and shift mode times clk_tx against clk_half.
+
 Every stage that legalizes reads a placement padding written by
 ``flow/npc_pairs.py``. It reads the npc layer of every library cell from
 the kit's layout, finds the pairs whose abutment leaves npc shapes closer
@@ -409,6 +447,10 @@ eco                     three rounds of extraction in its own session,
                         slew misses, slew, capacitance and setup repair on
                         it and incremental routing of the changed nets;
                         antenna rounds after the second and third
+eco final               repeaters on clock lines, leaf delays for the
+                        crossing window, slew fixes, setup sizing, copy
+                        of the crowded clk_tx root, routing of the changed
+                        nets, antennas; hold at ff in shift and func
 final                   fill, final database, DEF and netlists; GDS
 handoff                 abstract LEF, Liberty and SPEF at ss, tt and ff,
                         netlist, constraints of both modes

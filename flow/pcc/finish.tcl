@@ -1,7 +1,7 @@
 source flow/pcc/setup.tcl
 source flow/lib/reports.tcl
 
-stage::open $build/eco.odb $views
+stage::open $build/eco_final.odb $views
 set reports $build/reports
 
 # filler
