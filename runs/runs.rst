@@ -502,3 +502,43 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - clock_lines
+   * - eco final 1 (last ECO on the ECO database of sign 12: line repeaters every 900 um, leaf delays, load buffers, copy of the clk_tx root)
+     - final database; signoff run of slack, electrical, clocks and antenna only; clk_half insertion 3.561 ns (own script)
+     - 47,870 (synthesis)
+     - -0.079 (func ss)
+     - -0.079
+     - -0.101 (shift tt)
+     - 0 (router)
+     -
+     -
+     - eco_final
+   * - eco final 2 (repeaters 1,400 um apart, hold at ff after the stage, setup sizing)
+     - final database, same checks; own clock script passes; 13 slew pins (a gate clone, a222oi_1)
+     - 47,870 (synthesis)
+     - -0.0003 (func ss)
+     - -0.0003
+     - +0.057
+     - 0 (router)
+     -
+     -
+     - eco_final
+   * - eco final 3 (no cloning, a222oi_1 split over 0.48 ns, copy at the far loads)
+     - final database, same checks; own clock script passes; 2 slew pins on one net (u_hbuf_rd/_2636_, 0.560 ns)
+     - 47,870 (synthesis)
+     - +0.103 (func ss)
+     - 0.000
+     - +0.057
+     - 0 (router)
+     -
+     -
+     - eco_final
+   * - eco final 4 (a222oi_1 split over 0.42 ns)
+     - stopped before any change on a port in the slow-pin list
+     - 47,870 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_final
