@@ -385,8 +385,8 @@ arrival. In order:
 * Signal nets over 0.48 ns get repeaters on routed paths over 300 um, the
   next drive strength of their driver, or a buf_4 beside a driver at its
   largest size for every load but the one on the worst path. Each
-  a222oi_1 over 0.42 ns, which has no stronger size, is split into an
-  a22o_2 and an a21oi_2 of the same function.
+  a222oi_1 over 0.44 ns, which has no stronger size, is split into an
+  a22o_1 and an a21oi_1 of the same function.
 * Setup is repaired by sizing and pin swaps, with no new buffers and no
   clones.
 * A crowded clock driver (the clk_tx root above the band, 17 clkbuf_16

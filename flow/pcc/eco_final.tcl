@@ -48,7 +48,7 @@ proc refresh_changed {} {
   }
 }
 
-# pins over slew_target, as {pin slew}
+# pins over a target, as {pin slew}; ports are left out
 proc slow_pins {target report} {
   set_max_transition $target [current_design]
   report_check_types -max_slew -violators -digits 4 > $report
@@ -56,7 +56,8 @@ proc slow_pins {target report} {
   set pins {}
   set handle [open $report]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew] && $slew > $target} {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin slew] && $slew > $target
+        && [get_pins -quiet $pin] ne ""} {
       dict set pins $pin $slew
     }
   }
@@ -334,9 +335,12 @@ dict for {pin slew} $slow {
   }
 }
 # An a222oi_1 has no stronger size and reads 0.50 to 0.56 ns at ss even
-# into one clkbuf_1 or buf_4 (run sign 12 and one try here). It is split
-# into an a22o_2 for its A and B terms and an a21oi_2 that adds the C term,
-# which is the same function, Y = !(A1 A2 + B1 B2 + C1 C2).
+# into one clkbuf_1 or buf_4 (run sign 12 and eco final 2). It is split
+# into an a22o_1 for its A and B terms and an a21oi_1 that adds the C term,
+# which is the same function, Y = !(A1 A2 + B1 B2 + C1 C2). The smallest
+# sizes keep the load on the read mux's shared select and data nets low:
+# with an a22o_2 and an a21oi_2, 84 splits took two of them to 0.536 ns
+# (eco final 5).
 proc split_a222oi {inst} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -345,8 +349,8 @@ proc split_a222oi {inst} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
   lassign [tree::location $inst] x y
-  set pair [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a22o_2] ${name}_ab]
-  set sum [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a21oi_2] ${name}_c]
+  set pair [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a22o_1] ${name}_ab]
+  set sum [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__a21oi_1] ${name}_c]
   set middle [odb::dbNet_create $block ${name}_ab_net]
   foreach pin {A1 A2 B1 B2 C1 C2 Y} {
     [$inst findITerm $pin] disconnect
@@ -373,6 +377,18 @@ proc reset_parasitics {} {
   refresh_changed
 }
 
+# An a222oi_1 a little under the signal target can end over the limit once
+# its net is routed again (u_hbuf_rd/_2636_, 0.469 ns before and 0.560 ns
+# after with twice the wire, eco final 3), so every a222oi_1 over
+# split_target is split.
+set split_target 0.44
+dict for {pin slew} [slow_pins $split_target $reports/slew_eco_final_split.txt] {
+  set net [pin_net $pin]
+  set driver [tree::driver $net]
+  if {$driver ne "" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__a222oi_1" && $net ni $signal_nets} {
+    lappend signal_nets $net
+  }
+}
 set remaining {}
 set split 0
 foreach net $signal_nets {
