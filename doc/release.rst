@@ -5,12 +5,15 @@ Release 1.0
 Release 1.0 of ``pcc`` is made from run sign 12, one whole ``make signoff
 THREADS=8`` on a clean clone of commit b3ee305 with an empty build folder.
 The flow of the release is that of b3ee305, and its views are the ones that
-sign 12 built and ``views/`` holds. Release 1.0 is **not signed off**. Sign 12
+sign 12 built, as ``views/`` holds them at commit 214cb0c. Release 1.0 is
+**not signed off**. Sign 12
 ended SIGNOFF OPEN with the electrical check open, the project's own clock
 script misses the clk_smp skew and crossing targets, and the release run on
 its build, ``signoff run signoff/pcc.toml --release``, fails on the open
 item (below). Both items had missed three attempts each when the release
-was made, and they stand in ``signoff/pending`` with their figures. This page
+was made, and they stood in ``signoff/pending`` with their figures.
+Release 1.1 is not made yet: run sign 14 and the flow after it are
+described in the README and runs/eco_final.rst. This page
 gives each part of 1.0 at run sign 12.
 
 Views

@@ -91,25 +91,36 @@ Eco final 4 split every a222oi_1 over 0.42 ns and stopped before any
 change: the slow-pin list at that threshold held a port (``pwdata[31]``),
 for which ``get_pins`` fails. Ports are now left out of the list.
 
+Eco final 5 ran that rule (84 splits). Two nets of the read mux then
+missed: the ``storage[114]`` flop's output and a buffered select net,
+0.536 and 0.510 ns on 14 pins, each loaded by the inputs of many a22o_2
+and a21oi_2 (an a21oi_2 input takes about twice an a222oi_1 input).
+
+Eco final 6 split every a222oi_1 over 0.44 ns into the smallest sizes,
+an a22o_1 and an a21oi_1 (51 splits), and passed slack, electrical,
+clocks and antenna, and the own clock script in both modes at ss and ff.
+The sign-off command then asked for the pending electrical row to be
+removed, since nothing failed under it.
+
 Figures
 =======
 
-============================= ========= ========= ========= =========
-Figure (ss unless named)      Sign 12   Final 1   Final 2   Final 3
-============================= ========= ========= ========= =========
-slew pins, ss / tt / ff       63/0/0    11/0/0    13/0/0    2/0/0
-worst slew                    0.680     0.542     0.771     0.560
-setup, func ss                +0.069    -0.079    -0.0003   +0.103
-hold, worst                   +0.032    -0.101    +0.057    +0.057
-antenna, clocks check         pass      pass      pass      pass
-clk_smp insertion             3.484     3.485     3.486     3.486
-clk_half insertion            3.433     3.561     3.381     3.383
-clk_sym insertion             3.104     3.374     3.374     3.374
-clk_smp skew                  0.614     0.555     0.555     0.556
-clk_tx skew                   0.551     0.446     0.502     0.507
-crossing spread, func / shift 0.611/    0.465/    0.465/    0.466/
-                              0.612     0.473     0.473     0.474
-============================= ========= ========= ========= =========
+============================= ======= ======= ======== ======= ======= =======
+Figure (ss unless named)      Sign 12 Final 1 Final 2  Final 3 Final 5 Final 6
+============================= ======= ======= ======== ======= ======= =======
+slew pins, ss / tt / ff       63/0/0  11/0/0  13/0/0   2/0/0   14/0/0  0/0/0
+worst slew                    0.680   0.542   0.771    0.560   0.536   < 0.5 
+setup, func ss                +0.069  -0.079  -0.0003  +0.103  +0.104  +0.102
+hold, worst                   +0.032  -0.101  +0.057   +0.057  +0.052  +0.052
+antenna, clocks check         pass    pass    pass     pass    pass    pass
+clk_smp insertion             3.484   3.485   3.486    3.486   3.484   3.485
+clk_half insertion            3.433   3.561   3.381    3.383   3.382   3.382
+clk_sym insertion             3.104   3.374   3.374    3.374   3.373   3.374
+clk_smp skew                  0.614   0.555   0.555    0.556   0.554   0.555
+clk_tx skew                   0.551   0.446   0.502    0.507   0.528   0.527
+crossing spread, func         0.611   0.465   0.465    0.466   0.464   0.465
+crossing spread, shift        0.612   0.473   0.473    0.474   0.472   0.473
+============================= ======= ======= ======== ======= ======= =======
 
 Eco final 3 is the flow of run sign 14. It put 92 clkbuf_1 ahead of leaf
 buffers (67 leaves in the first pass, 23 and 2 in the next), three line
@@ -120,5 +131,30 @@ rose by 0.27 ns and stays 0.13 ns under the limit. Its setup margin comes
 from the sizing after the changes, whose target was 0.1 ns; no figure
 traded setup for hold.
 
-The tries covered only the four checks named and the own clock script;
-drc, lvs, the views and the other own checks ran in run sign 14.
+Run sign 14
+===========
+
+``make signoff THREADS=8`` ran on a clean clone of 7287411 (eco final 3)
+with ``build/`` linked to an empty folder. Its databases equal those of
+sign 12 byte for byte up to the ECO's last round, and its final database
+equals eco final 3's. The sign-off run recorded its figures into
+runs/signoff.csv:
+
+::
+
+   SIGNOFF OPEN pcc (not signed off): 30 passed; open: electrical; not applicable: frozen, levels, record
+
+Setup +0.103 ns (func ss, ``u_eq/echo_sum_re[13]_reg`` to
+``u_eq/res_i[9]_reg``), hold +0.057 ns (shift ff, a write-pointer
+synchronizer), drc, lvs, equiv, gatesim, antenna, clocks (104.82 ps),
+ir, power (111.9 mW) and rebuilt (4 of 4) passed; electrical kept the
+2 pins of eco final 3. The own checks: all passed (clock figures in both modes at ss and ff, utilization 45.15% and 49.10% final, loop latency 16 cycles on the RTL and the final netlist, scan shift with 0 errors, four-state clean); ``make signoff`` took 139 minutes. Stage times at 8 threads:
+synthesis 34 s, placement 725 s, clock 318 s, route 1,031 s, ECO rounds
+619, 1,237 and 896 s, last ECO 951 s before its hold sessions.
+
+Eco final 6 is the flow that follows run sign 14. It made 51 splits and
+otherwise the changes of eco final 3, with one hold buffer in shift
+mode. The views under ``views/`` were built from its final database. No
+whole ``make signoff`` has run on it yet, so drc, lvs, equiv, gatesim,
+the views' checks and the other own checks are still to be seen on it;
+the tries covered only the four checks named and the own clock script.

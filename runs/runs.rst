@@ -542,3 +542,33 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - eco_final
+   * - eco final 5 (a222oi_1 split over 0.42 ns into a22o_2 and a21oi_2; ECO database of sign 12)
+     - final database; signoff run of slack, electrical, clocks and antenna only; 14 slew pins on two read-mux nets (0.536 ns); own clock script passes
+     - 47,870 (synthesis)
+     - +0.104 (func ss)
+     - 0.000
+     - +0.052
+     - 0 (router)
+     -
+     -
+     - eco_final
+   * - eco final 6 (a222oi_1 split over 0.44 ns into a22o_1 and a21oi_1)
+     - final database, same checks; no slew pin, slack, clocks and antenna pass; own clock script passes; views committed from it
+     - 47,870 (synthesis)
+     - +0.102 (func ss)
+     - 0.000
+     - +0.052
+     - 0 (router)
+     -
+     -
+     - eco_final
+   * - sign 14 (make signoff THREADS=8 on a clean clone of 7287411, empty build folder; eco final 3)
+     - whole make signoff, SIGNOFF OPEN (electrical: 2 pins at ss on one net, 0.560 ns); own checks all pass, clock skew and crossing spread among them
+     - 47,870 (synthesis)
+     - +0.103 (func ss)
+     - 0.000
+     - +0.057 (shift ff)
+     - 0 (router)
+     - 0
+     - 640,941
+     - eco_final

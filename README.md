@@ -11,63 +11,59 @@ block, closed at the ss corner (1.60 V, 100 C), with five clocks and two modes
 
 ![routed layout](doc/pcc_routed.png)
 
-The picture is the routed GDS of run sign 11 (met1 to met5), whose
-database run sign 12 rebuilt byte for byte: the SRAM band along the south
-arm, the logic above it and the notch left to the demodulator.
+The picture is the routed GDS of run sign 14 (met1 to met5, written by
+`make picture-final`): the SRAM band along the south arm, the logic above
+it and the notch left to the demodulator.
 
 ## Status
 
-The design is **not signed off**. The figures come from run sign 12, one
-whole `make signoff THREADS=8` on a clean clone of commit b3ee305 with
-`build/` linked to an empty folder (103 minutes). Later commits change
-documents and records only, so the flow is that of b3ee305. Sign 12 rebuilt the
-databases of run sign 11 byte for byte, from the synthesized netlist to
-the final database, so its figures are those of sign 11.
+The design is **not signed off**. The current release is 1.0, made from
+run sign 12 on the flow of b3ee305 and not signed off (doc/release.rst).
+Release 1.1 is not made yet.
 
-Sign 12 ended **SIGNOFF OPEN**: 30 checks passed, among them slack (setup
-and hold met in both modes at ss, tt and ff, worst setup +0.069 ns at func
-ss, hold +0.032 ns), antenna (no net), clocks (clock-pin slew 104.67 ps at
-tt against 150 ps), routing, drc, lvs, ir, equiv, gatesim, mutants,
-coverage, faults (6 of 6) and rebuilt (the committed views are the ones it
-built). One check stays open in `signoff/pending` with its figure and
-cause:
+The figures below come from run sign 14, one whole `make signoff
+THREADS=8` on a clean clone of commit 7287411 with `build/` linked to an
+empty folder (139 minutes). That commit added a last ECO stage on the
+routed database (`flow/pcc/eco_final.tcl`, runs/eco_final.rst): repeaters
+on the routed path of the slow clock lines, delays ahead of the early leaf
+buffers of the three core clocks so that the crossing flops arrive within
+the window, fixes of the slow signal nets, a copy of the crowded clk_tx
+root, and hold repair at ff afterwards. Sign 14 ended **SIGNOFF
+OPEN**: 30 checks passed, among them slack (setup and hold met in both
+modes at ss, tt and ff, worst setup +0.103 ns at func ss, hold +0.057 ns),
+antenna, clocks, routing, drc, lvs, ir, equiv, gatesim, mutants,
+coverage, faults and rebuilt. One check stayed open:
 
-- electrical: slew over the 0.5 ns limit on 63 pins at ss in each mode and
-  none at tt or ff, worst 0.680 ns at `clkbuf_0_clk_pclk_port_net/A`. 33
-  of them hang on three clock lines of the clock stage, which the ECO
-  leaves alone (the pclk port line, the root of the clk_tx region above
-  the band, gen_bank[3]'s clk1 feed line); the other 30 lie between 0.50
-  and 0.60 ns on SRAM address and data pins and on short nets of cells
-  that design repair cannot make stronger.
+- electrical: slew over the 0.5 ns limit on 2 pins at ss in each mode, on
+  one net, and none at tt or ff: `u_hbuf_rd/_2636_/Y` and its load, 0.560
+  ns. The driver is an a222oi_1 of the read mux, which has no stronger
+  size; it read 0.469 ns before the last ECO and its output net was routed
+  again there with twice the wire.
 
-The own checks of sign 12 pass, except the clock script's skew figures:
-clk_smp skew 0.614 ns against 0.6 and the crossing spread 0.611 ns
-against 0.5 (`clock_skew` in `signoff/pending`, after three clock
-attempts). The insertion target of 3.5 ns is met: clk_smp 3.484 ns at ss
-in both modes, clk_half 3.433 and clk_sym 3.104 ns.
+Every own check of sign 14 passed, the clock script's skew and crossing
+targets among them for the first time: clk_smp skew 0.556 ns, crossing
+spread 0.466 ns (func) and 0.474 ns (shift), insertion 3.486, 3.383 and
+3.374 ns at ss for clk_smp, clk_half and clk_sym. Against sign 12 the slew
+pins went from 63 to 2, clk_smp skew from 0.614 to 0.556 ns, the crossing
+spread from 0.611 to 0.466 ns, setup from +0.069 to +0.103 ns and hold
+from +0.032 to +0.057 ns.
 
-Run sign 13 tried a clock-stage fix of the pclk and clk_tx lines, with a
-mid-line driver on gen_bank[3]'s clk1 line and an ECO rule that routes
-round the detailed-routing stop which had blocked the fix before
-(DRT-1231, a router fault at the edges of its tiles, found here). It took the slew pins from 63 to 34,
-but the pclk line was routed round channel 3-4, the later pclk tree missed
-hold by 0.018 ns at shift ff and gen_bank[3]'s clk1 pin reached 3.541 ns,
-over the insertion limit, so those scripts were taken back and sign 12
-stays the closing run (runs/clock_lines.rst).
-
-Release 1.0 is made from run sign 12, on the flow of b3ee305, with the
-views that sign 12 built and `views/` holds. It is **not signed off**: the
-electrical check is open, the own clock script misses the clk_smp skew and
-crossing targets, and the release run of sign 12 fails on the open item
-(doc/release.rst). CI passed in 969 s at the last landing, against
-an aim of 20 minutes; `.ci/run` on a clean clone of 33d5e43 with an empty
-HOME passed in 925 s on this machine.
+The flow after sign 14 splits every a222oi_1 over 0.44 ns into the smallest
+a22o_1 and a21oi_1 instead of those over 0.48 ns into an a22o_2 and an
+a21oi_2. On the ECO database of sign 12, which sign 14 rebuilt byte for
+byte, that flow (try eco final 6) passed
+slack, electrical, clocks and antenna and the own clock script, with no
+slew pin; the views under `views/` come from that try's build. No whole
+run has been made of that flow yet. `signoff/pending` keeps the electrical
+row of sign 14, which goes once a closing run of the present flow passes;
+that run and release 1.1 are the next work. CI passed in 926 s at the last
+landing, against an aim of 20 minutes.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit.
 
-| Target | Limit | Measured (sign 12) | Source |
+| Target | Limit | Measured (sign 14) | Source |
 | --- | --- | --- | --- |
 | Throughput, residuals per clk_smp cycle | 1.0 | 1.0 | bench `test=workload` |
 | Uplink symbols per clk_tx cycle | at least 0.7 | 1.0 | bench `test=workload` |
@@ -75,30 +71,29 @@ in their commit.
 | Line and branch coverage | 90% | 98.7% and 98.5% | coverage |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | mutants |
 | Logic cells (planned 37,000, ceiling 74,000) | | 47,870 at synthesis, EQ_TAPS = 2 | size |
-| Worst setup slack, both modes, ss / tt / ff | 0 | +0.069 ns (func ss, u_interp/product_q[1][52]_reg) | slack |
-| Worst hold slack, both modes, ss / tt / ff | 0 | +0.032 ns (shift ff, u_apb/cfg_cfreq[19]_reg) | slack |
-| Slew (SDC 0.5 ns) | none over | 63 / 0 / 0 pins at ss / tt / ff, worst 0.680 ns | electrical (open) |
+| Worst setup slack, both modes, ss / tt / ff | 0 | +0.103 ns (func ss, u_eq/echo_sum_re[13]_reg to u_eq/res_i[9]_reg) | slack |
+| Worst hold slack, both modes, ss / tt / ff | 0 | +0.057 ns (shift ff, u_hbuf_wr/wp_gray[11]_reg to its synchronizer) | slack |
+| Slew (SDC 0.5 ns) | none over | 2 / 0 / 0 pins at ss / tt / ff, worst 0.560 ns | electrical (open) |
 | Capacitance, fanout | none over | none over | electrical |
-| Clock-pin slew at tt | 150 ps | 104.67 ps | clocks |
+| Clock-pin slew at tt | 150 ps | 104.82 ps | clocks |
 | Antenna | no net | no net | antenna |
-| Clock insertion at ss (own script) | 3.5 ns | 3.484 / 3.433 / 3.104 ns (clk_smp / clk_half / clk_sym, func), ff 1.289 ns | `make clock-figures` |
-| Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.611 / 0.234 ns (func), 0.612 / 0.246 ns (shift) | `make clock-figures` (open) |
-| Skew within each clock at ss / ff | 0.6 ns | 0.614 (clk_smp), 0.551 (clk_tx), 0.381 (clk_half), 0.315 (pclk), 0.194 (clk_sym) / 0.227 ns | `make clock-figures` (open) |
+| Clock insertion at ss (own script) | 3.5 ns | 3.486 / 3.383 / 3.374 ns (clk_smp / clk_half / clk_sym, func), ff 1.290 ns | `make clock-figures` |
+| Crossing-flop arrivals at ss / ff | within 0.5 ns | 0.466 / 0.182 ns (func), 0.474 / 0.194 ns (shift) | `make clock-figures` |
+| Skew within each clock at ss / ff | 0.6 ns | 0.556 (clk_smp), 0.507 (clk_tx), 0.330 (clk_half), 0.315 (pclk), 0.324 (clk_sym) / 0.184 ns | `make clock-figures` |
 | Carrier loop latency | 16 clk_smp cycles | 16 at 12 of 12 injections, RTL and final netlist | `make loop-latency` |
 | Scan shift, 8 chains | no error | 598 flops each, 2,018 bits a chain, 0 errors | `make scan-shift`, final netlist |
 | Four-state reset simulation | no unknown control output | 0 unknown events in 4 runs | `make four-state` |
 | Static IR drop | 3% per rail | 0.061% (1.1 mV) on VDD and VSS (est.) | ir |
-| Power at the workload, tt | | 111.7 mW, of which 64.0 mW in the SRAMs (est.) | power |
+| Power at the workload, tt | | 111.9 mW, of which 64.0 mW in the SRAMs (est.) | power |
 | Routing, DRC, LVS | 0 violations, 0 open nets, clean | passed | routing, drc, lvs |
-| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.08% final | `make check-utilization` |
+| Utilization on the L | 45% at the start | 45.15% at the floorplan, 49.10% final | `make check-utilization` |
 
 SRAM timing, the SRAM power and every path through the macros rest on the
 macro's typical-only view with a 10% derate, so those figures are
 estimates. The clock figures of the own script come from its own extraction
-with the kit's rules. `runs/signoff.csv` holds the figures that sign 12
-recorded (the same as sign 11's). The integration notes
-(doc/integration.rst) give the pins, power, clock arrivals and open items
-of run sign 12.
+with the kit's rules. `runs/signoff.csv` holds the figures that sign 14
+recorded. The integration notes (doc/integration.rst) give the pins,
+power, clock arrivals and open items of run sign 14.
 
 ## Building and testing
 
@@ -113,7 +108,7 @@ bad-input tests of the floorplan and chain checks.
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and global route |
-| `make scan`, `clock`, `route`, `eco`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, final database, GDS |
+| `make scan`, `clock`, `route`, `eco`, `eco-final`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, the last ECO on the clock lines, crossing window and slew with hold after it, final database, GDS |
 | `make signoff` | every stage to the GDS, then the sign-off command and the own checks |
 | `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state; each on its bad input |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, constraints of both modes |
@@ -121,10 +116,10 @@ bad-input tests of the floorplan and chain checks.
 
 Every stage saves its database under `build/pcc/` and reruns only when the
 content of its inputs changes. `build/` is not committed. At 8 threads,
-synthesis took 34 s, placement 682 s, the clock stage 292 s, routing
-886 s and the three ECO rounds 454, 1,038 and 692 s in run sign 12, and
-the whole `make signoff` with the hand-off views, the sign-off run and the
-own checks 103 minutes.
+synthesis took 34 s, placement 725 s, the clock stage 318 s,
+routing 1,031 s, the three ECO rounds 619, 1,237 and 896 s and the last ECO 951 s
+in run sign 14, and the whole `make signoff` with the hand-off views, the
+sign-off run and the own checks 139 minutes.
 
 Tools the project needs: the `signoff` command (the project's sign-off),
 OpenROAD, Yosys with read_slang, Verilator 5, Icarus Verilog, KLayout,
