@@ -57,7 +57,9 @@ slew pin; the views under `views/` come from that try's build. No whole
 run has been made of that flow yet. `signoff/pending` keeps the electrical
 row of sign 14, which goes once a closing run of the present flow passes;
 that run and release 1.1 are the next work. CI passed in 926 s at the last
-landing, against an aim of 20 minutes.
+landing, against an aim of 20 minutes; `.ci/run` on a clean clone of
+60116b2 with an empty HOME passed in 1,089 s on this machine, beside other
+runs.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
