@@ -487,18 +487,23 @@ edits               both syntheses flattened with the database's names
 eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     database: fill removed, the cones' cells and nets
                     created and joined at their leaves, each leaf net
-                    feeding its cone through a buf_2 of its own, the
-                    changed registers driven from the new cones, the dead
-                    gates of the old cones and their antenna diodes
-                    removed; the new cells placed at the mean of their
-                    neighbours over 40 passes, the added registers clocked
-                    from the leaf of the nearest register on their clock
-                    and stitched into its scan chain after it, legalized
-                    with two sites of padding and every other cell locked;
-                    design and setup repair on the placed estimate with
-                    the release's cells and nets held by dont_touch,
-                    legalized again without padding and repaired once more;
-                    the changed nets routed again, antennas repaired
+                    feeding its cone through a buf_2 of its own, each
+                    a222oi_1 driving its loads through a buf_2, changed
+                    registers of the smallest size that drive a leaf
+                    upsized, the changed registers driven from the new
+                    cones, the dead gates of the old cones and their
+                    antenna diodes removed; the new cells placed at the
+                    mean of their neighbours over 40 passes, the leaf
+                    buffers beside their drivers, the added registers
+                    clocked from the leaf of the nearest register on their
+                    clock and stitched into its scan chain after it,
+                    legalized with two sites of padding and every other
+                    cell locked, then improved by detailed placement with
+                    the release's cells and the leaf buffers locked;
+                    design and setup repair on the placed estimate with the
+                    release's cells and nets held by dont_touch, legalized
+                    again without padding, setup and design repair once
+                    more; the changed nets routed again, antennas repaired
 hold                ``flow/pcc/eco_final_hold.tcl``, shift then func at ff, as
                     in the release's last ECO
 final, GDS          fill, final database, netlists and GDS, as in the release

@@ -549,12 +549,14 @@ tstep, cstep                  loop, interp/rot the NCO step registers
 res_*                         eq, ports        residual port registers
 ============================= ================ ==========================================
 
-From release 1.2 the detector's ``stage_s`` registers load in every
-``clk_smp`` cycle and hold ``s[n-1]``, or the midpoint in the cycle after
-sample ``n'+2``. The holding registers that ``clk_half`` captures still load
-only on edges that start phase 1 or 3. The weight reaches the detector two
-samples after its instant, and the least spacing of three samples between
-instants keeps it from being overwritten before use.
+From release 1.2 the detector forms ``weight s[n'+1] + 4`` one cycle ahead
+(``blend_base``), from the sample before the midpoint, so the midpoint's own
+cycle holds only ``(8 - weight) s[n'+2]`` and one add. The weight reaches the
+detector two samples after its instant, and the least spacing of three
+samples between instants keeps it the same in both cycles. When ``s[n'+2]``
+falls in a cycle of phase 1 or 3, the ``stage_s`` registers take the
+midpoint in its place. The holding registers that ``clk_half`` captures
+still load only on edges that start phase 1 or 3.
 
 While ``run`` is low the NCOs hold their start phases (``TINIT``, ``CINIT``),
 the loop integrators and outputs are 0, the taps hold ``TAPINIT`` and the

@@ -1,8 +1,16 @@
-diff --git a/rtl/pcc.sv b/rtl/pcc.sv
-index 78ca83a..f1a3321 100644
+--- a/design.json
++++ b/design.json
+@@ -17,6 +17,7 @@
+     "rtl/pcc_sin_rom.sv",
+     "rtl/pcc_rot.sv",
+     "rtl/pcc_eq.sv",
++    "rtl/pcc_blend.sv",
+     "rtl/pcc_det.sv",
+     "rtl/pcc_loop.sv",
+     "rtl/pcc_apb.sv",
 --- a/rtl/pcc.sv
 +++ b/rtl/pcc.sv
-@@ -111,10 +111,12 @@ module pcc
+@@ -111,10 +111,12 @@
    logic [11:0]  x_q;
    logic         x_active;
    logic         x_instant;
@@ -15,7 +23,7 @@ index 78ca83a..f1a3321 100644
    logic [9:0]   s_i;
    logic [9:0]   s_q;
    logic         s_valid;
-@@ -254,7 +256,8 @@ module pcc
+@@ -254,7 +256,8 @@
      .x_i         (x_i),
      .x_q         (x_q),
      .x_active    (x_active),
@@ -25,7 +33,7 @@ index 78ca83a..f1a3321 100644
    );
  
    pcc_rot u_rot (
-@@ -264,12 +267,14 @@ module pcc
+@@ -264,12 +267,14 @@
      .x_q       (x_q),
      .x_active  (x_active),
      .x_instant (x_instant),
@@ -41,7 +49,7 @@ index 78ca83a..f1a3321 100644
    );
  
    pcc_eq u_eq (
-@@ -306,6 +311,7 @@ module pcc
+@@ -306,6 +311,7 @@
      .y_q         (y_q),
      .y_active    (y_active),
      .y_instant   (y_instant),
@@ -49,11 +57,40 @@ index 78ca83a..f1a3321 100644
      .s_i         (s_i),
      .s_q         (s_q),
      .s_valid     (s_valid),
-diff --git a/rtl/pcc_det.sv b/rtl/pcc_det.sv
-index b2cf0d0..65ff354 100644
+--- /dev/null
++++ b/rtl/pcc_blend.sv
+@@ -0,0 +1,28 @@
++module pcc_blend (
++  input  logic [12:0] base,
++  input  logic [9:0]  second,
++  input  logic [1:0]  weight,
++  output logic [9:0]  blend
++);
++
++  logic signed [13:0] second_wide;
++  logic signed [13:0] scaled;
++  logic signed [13:0] offset;
++
++  // (8 - weight) second is 8 second, 8 second - second, 4 second + 2 second
++  // or 4 second + second. the carry-in of the subtraction is in base
++  assign second_wide = 14'($signed(second));
++  assign scaled = weight[1] ? (second_wide <<< 2) : (second_wide <<< 3);
++
++  always_comb begin
++    case (weight)
++      2'd0: offset = 14'sd0;
++      2'd1: offset = ~second_wide;
++      2'd2: offset = second_wide <<< 1;
++      default: offset = second_wide;
++    endcase
++  end
++
++  assign blend = 10'((scaled + offset + 14'($signed(base))) >>> 3);
++
++endmodule
 --- a/rtl/pcc_det.sv
 +++ b/rtl/pcc_det.sv
-@@ -9,6 +9,7 @@ module pcc_det (
+@@ -9,6 +9,7 @@
    input  logic [11:0] y_q,
    input  logic        y_active,
    input  logic        y_instant,
@@ -61,80 +98,89 @@ index b2cf0d0..65ff354 100644
    input  logic [9:0]  s_i,
    input  logic [9:0]  s_q,
    input  logic        s_valid,
-@@ -26,6 +27,10 @@ module pcc_det (
+@@ -26,6 +27,13 @@
    logic               instant_2;
    logic               middle;
    logic               middle_good;
-+  logic signed [13:0] blend_second_i;
-+  logic signed [13:0] blend_second_q;
++  logic signed [12:0] weighted_i;
++  logic signed [12:0] weighted_q;
++  logic        [12:0] blend_base_i;
++  logic        [12:0] blend_base_q;
++  logic               blend_base_valid;
 +  logic        [9:0]  blend_i;
 +  logic        [9:0]  blend_q;
  
    logic        [11:0] stage_y_i;
    logic        [11:0] stage_y_q;
-@@ -84,6 +89,27 @@ module pcc_det (
+@@ -84,6 +92,47 @@
    assign instant = y_active & y_instant;
    assign middle = y_active & instant_2;
  
 +  // midpoint blend
-+  // 8 s[n'+2] + w (s[n'+1] - s[n'+2]) + 4 is formed as one carry-save sum,
-+  // with -s[n'+2] as its inverse and w added in the constant, because
-+  // separate adds for the difference, the product and the rounding overran
-+  // the clk_smp cycle at ss. the result lies between s[n'+1] and s[n'+2],
-+  // so it fits in 10 bits
-+  assign blend_second_i = 14'($signed(s_i));
-+  assign blend_second_q = 14'($signed(s_q));
-+  assign blend_i = 10'(((blend_second_i <<< 3)
-+                       + (y_weight[1] ? 14'($signed(stage_s_i)) <<< 1 : 14'sd0)
-+                       + (y_weight[1] ? ~blend_second_i <<< 1 : 14'sd0)
-+                       + (y_weight[0] ? 14'($signed(stage_s_i)) : 14'sd0)
-+                       + (y_weight[0] ? ~blend_second_i : 14'sd0)
-+                       + 14'({1'b1, y_weight})) >>> 3);
-+  assign blend_q = 10'(((blend_second_q <<< 3)
-+                       + (y_weight[1] ? 14'($signed(stage_s_q)) <<< 1 : 14'sd0)
-+                       + (y_weight[1] ? ~blend_second_q <<< 1 : 14'sd0)
-+                       + (y_weight[0] ? 14'($signed(stage_s_q)) : 14'sd0)
-+                       + (y_weight[0] ? ~blend_second_q : 14'sd0)
-+                       + 14'({1'b1, y_weight})) >>> 3);
++  // the blend is s[n'+2] + (w (s[n'+1] - s[n'+2]) + 4) / 8, rounded down.
++  // w s[n'+1] + 4 is formed a cycle early from the sample before the
++  // midpoint, so only (8 - w) s[n'+2] and one add remain in the midpoint's
++  // cycle. the weight holds from the instant on, and the next instant is at
++  // least three samples later, so it is the same in both cycles
++  always_comb begin
++    case (y_weight)
++      2'd0: weighted_i = 13'sd0;
++      2'd1: weighted_i = 13'($signed(s_i));
++      2'd2: weighted_i = 13'($signed(s_i)) <<< 1;
++      default: weighted_i = 13'($signed(s_i)) + (13'($signed(s_i)) <<< 1);
++    endcase
++    case (y_weight)
++      2'd0: weighted_q = 13'sd0;
++      2'd1: weighted_q = 13'($signed(s_q));
++      2'd2: weighted_q = 13'($signed(s_q)) <<< 1;
++      default: weighted_q = 13'($signed(s_q)) + (13'($signed(s_q)) <<< 1);
++    endcase
++  end
++
++  always_ff @(posedge clk_smp) begin
++    blend_base_i <= weighted_i + 13'sd4 + 13'(y_weight == 2'd1);
++    blend_base_q <= weighted_q + 13'sd4 + 13'(y_weight == 2'd1);
++    blend_base_valid <= s_valid;
++  end
++
++  pcc_blend u_blend_i (
++    .base   (blend_base_i),
++    .second (s_i),
++    .weight (y_weight),
++    .blend  (blend_i)
++  );
++
++  pcc_blend u_blend_q (
++    .base   (blend_base_q),
++    .second (s_q),
++    .weight (y_weight),
++    .blend  (blend_q)
++  );
 +
    always_ff @(posedge clk_smp or negedge rst_smp_n) begin
      if (!rst_smp_n) begin
        instant_1 <= 1'b0;
-@@ -95,7 +121,7 @@ module pcc_det (
+@@ -95,7 +144,7 @@
        if (instant || !y_active) begin
          middle_good <= 1'b0;
        end else if (middle) begin
 -        middle_good <= s_valid;
-+        middle_good <= s_valid & stage_s_valid;
++        middle_good <= s_valid & blend_base_valid;
        end
      end
    end
-@@ -115,11 +141,22 @@ module pcc_det (
+@@ -115,8 +164,8 @@
      if (smp_phase[0]) begin
        stage_y_i <= y_i;
        stage_y_q <= y_q;
-+      stage_middle_good <= middle_good;
-+    end
-+  end
-+
-+  // stage_s loads in every cycle, because the blend needs s[n'+1] from a
-+  // cycle of phase 0 or 2 as well. the holding registers still read it only
-+  // after a cycle of phase 1 or 3
-+  always_ff @(posedge clk_smp) begin
-+    if (middle) begin
-+      stage_s_i <= blend_i;
-+      stage_s_q <= blend_q;
-+    end else begin
-       stage_s_i <= s_i;
-       stage_s_q <= s_q;
--      stage_s_valid <= s_valid;
--      stage_middle_good <= middle_good;
+-      stage_s_i <= s_i;
+-      stage_s_q <= s_q;
++      stage_s_i <= middle ? blend_i : s_i;
++      stage_s_q <= middle ? blend_q : s_q;
+       stage_s_valid <= s_valid;
+       stage_middle_good <= middle_good;
      end
-+    stage_s_valid <= s_valid;
-   end
- 
-   // holding registers, loaded on edges that start phase 1 or 3
-@@ -151,8 +188,8 @@ module pcc_det (
+@@ -151,8 +200,8 @@
          hold_t_valid <= stage_middle_good;
        end
        if (middle) begin
@@ -145,11 +191,9 @@ index b2cf0d0..65ff354 100644
        end else if (stage_middle) begin
          hold_mid_i <= stage_s_i;
          hold_mid_q <= stage_s_q;
-diff --git a/rtl/pcc_interp.sv b/rtl/pcc_interp.sv
-index cdfe578..4deb0a6 100644
 --- a/rtl/pcc_interp.sv
 +++ b/rtl/pcc_interp.sv
-@@ -10,7 +10,8 @@ module pcc_interp (
+@@ -10,7 +10,8 @@
    output logic [11:0]  x_i,
    output logic [11:0]  x_q,
    output logic         x_active,
@@ -159,7 +203,7 @@ index cdfe578..4deb0a6 100644
  );
  
    logic        [32:0] theta_sum;
-@@ -32,6 +33,7 @@ module pcc_interp (
+@@ -32,6 +33,7 @@
    logic               instant_3;
    logic               instant_4;
    logic               instant_5;
@@ -167,7 +211,7 @@ index cdfe578..4deb0a6 100644
  
    logic        [127:0] symbols;
    logic        [79:0]  coef;
-@@ -128,6 +130,19 @@ module pcc_interp (
+@@ -128,6 +130,19 @@
      end
    end
  
@@ -187,11 +231,9 @@ index cdfe578..4deb0a6 100644
    // symbol select
    always_ff @(posedge clk_smp) begin
      if (skip_2) begin
-diff --git a/rtl/pcc_rot.sv b/rtl/pcc_rot.sv
-index 0d4502a..f657040 100644
 --- a/rtl/pcc_rot.sv
 +++ b/rtl/pcc_rot.sv
-@@ -5,12 +5,14 @@ module pcc_rot (
+@@ -5,12 +5,14 @@
    input  logic [11:0] x_q,
    input  logic        x_active,
    input  logic        x_instant,
@@ -207,7 +249,7 @@ index 0d4502a..f657040 100644
  );
  
    logic        [16:0] low_sum;
-@@ -148,6 +150,13 @@ module pcc_rot (
+@@ -148,6 +150,13 @@
      y_q <= saturate(sum_q);
    end
  

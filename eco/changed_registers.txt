@@ -18,7 +18,6 @@ u_det/stage_s_q[6]_reg
 u_det/stage_s_q[7]_reg
 u_det/stage_s_q[8]_reg
 u_det/stage_s_q[9]_reg
-u_det/stage_s_valid_reg
 u_det/middle_good_reg
 u_det/hold_mid_i[0]_reg
 u_det/hold_mid_i[1]_reg

@@ -4,15 +4,18 @@ Functional ECO: the detector midpoint
 
 Release 1.2 changes the timing detector's midpoint on the routed database
 of release 1.1 (specification, section Detectors; design review M1 to M6).
-The RTL change is ``eco/01_midpoint_rtl.patch``: 42 registers of
-``pcc_det`` change their next state (``stage_s_i``, ``stage_s_q``,
-``stage_s_valid``, ``middle_good``, ``hold_mid_i``, ``hold_mid_q``), and six
-registers are added (``u_interp/instant_weight``, ``u_interp/x_weight``,
-``u_rot/y_weight``, two bits each). ``flow/eco_cones.py`` carries their
-fan-in cones from the patched RTL's synthesis: 571 cells, of which 559 lie
-in ``u_det`` (mostly the two carry-save sums of the blend), 578 new nets and
-78 leaves on registers and ports that both designs share. The dead gates of
-the old cones go with them: 96 cells.
+The RTL change is ``eco/01_midpoint_rtl.patch``. In its first form (tries 1
+to 9) 42 registers of ``pcc_det`` changed their next state (``stage_s_i``,
+``stage_s_q``, ``stage_s_valid``, ``middle_good``, ``hold_mid_i``,
+``hold_mid_q``), and six registers were added (``u_interp/instant_weight``,
+``u_interp/x_weight``, ``u_rot/y_weight``, two bits each).
+``flow/eco_cones.py`` carried their fan-in cones from the patched RTL's
+synthesis: 571 cells, of which 559 lie in ``u_det`` (mostly the two
+carry-save sums of the blend), 578 new nets and 78 leaves on registers and
+ports that both designs share. The dead gates of the old cones went with
+them: 96 cells. From try 10 on the patch changes 41 registers and adds 33
+(the weights and ``blend_base``), and the cones hold 652 cells, 686 new
+nets and 77 leaves; 95 dead cells go.
 
 The tries below ran the ECO stage at 4 threads on the final database of run
 sign 14, whose synthesis equals that of the release, beside other runs.
@@ -149,19 +152,79 @@ after the last legalization. No try has been routed with setup met, no
 hold session has run on a repaired try, and no sign-off run of the ECO has
 been made.
 
-The cause and what comes next
-=============================
+Try eco function 10
+===================
 
-The blend is a six-operand sum and an adder that synthesis maps with
+The blend was a six-operand sum and an adder that synthesis mapped with
 little regard for its delay: ``pcc_det`` misses ABC's target on its clk_half
 multipliers (12.8 ns against 7.1 ns), so ABC recovers area on every other
-path of the unit, and the blend comes out as carry chains of maj3 cells.
-On the unplaced netlist with ideal clocks it read 8.6 ns; on the layout,
-with the weight's fan-out across the unit and the leaf skew, 11 to 12 ns.
-A re-pipelined variant of the patch (partial sum and a local copy of the
-weight registered one cycle ahead, 25 more flops, ``stage_middle`` gone)
-shortens the paths into ``hold_mid_*`` and ``stage_s_*`` to 3.9 and 3.3 ns
-but puts 9.6 ns into the new partial-sum register, for the same reason. It
-is not adopted. The next try maps the cones' logic again on its own
-against the clock period before it is carried into the database, so that
-the sum is built for speed, and then routes and signs off the ECO.
+path of the unit, and the blend came out as carry chains of maj3 cells
+(8.2 ns on the unplaced netlist with ideal clocks). Two changes of the
+patch followed.
+
+* The sum is a module of its own, ``pcc_blend``, which ABC maps apart from
+  the detector. On its own that gave 8.4 ns, no better, because the sum was
+  still six operands deep.
+* ``weight s[n'+1] + 4`` is registered a cycle ahead (``blend_base``, 26
+  flops, and ``blend_base_valid`` for the validity of ``s[n'+1]``), so the
+  midpoint's cycle holds ``(8 - weight) s[n'+2]``, at most two shifted
+  copies, and one three-operand add. ``stage_s`` loads on its release edges
+  again, and ``stage_s_valid`` is the release's. The patch now changes 41
+  registers and adds 33, and the bench stays bit-exact with cancellation
+  23.18 dB. The unplaced path fell to 7.6 ns (5.1 ns for the module alone).
+
+With the flow of try 9 the estimate read -0.69 ns on ``hold_mid_q[8]``, and
+``blend_base_q[12]`` missed by 0.60 ns although its logic is one small
+adder. Its path crossed a 200 um patch eight times, through cells that
+legalization had set down wherever a site was free.
+
+Try eco function 11
+===================
+
+Global placement of the added cells alone, every other cell locked,
+starting from the mean positions, at target densities of 0.7, 0.85 and
+0.95. The cluster around ``u_det`` is already at 60 to 70% cell area in
+places, so the placer pushed the cells out of it; half-perimeter wire
+length rose by 7%, and the estimate read -7.4, -6.2 and -6.9 ns. Dropped.
+
+Try eco function 12
+===================
+
+Detailed placement improvement (``improve_placement``) after the first
+legalization, with the release's cells locked, shortened the new nets. The
+first setup repair then reached -0.06 ns, but the estimate after the last
+legalization read -2.89 ns. The worst path held 35 clkbuf_1 repeaters in a
+row behind an a222oi_1, the failure that the release's last ECO met on an
+APB read path: an a222oi_1 gives 0.44 ns at ss into 3.3 fF and has no
+stronger twin, so design repair can only string repeaters behind it.
+
+Try eco function 13
+===================
+
+Each of the three added a222oi_1 cells drives its loads through a buf_2,
+and the net between them is held during repair. Without the placement
+improvement of try 12 the estimate read -0.06 ns on ``stage_s_i[9]``.
+
+Try eco function 14
+===================
+
+Isolation and placement improvement together: the worst path on the
+estimate was the release's own (``u_interp/product_q[1][52]``, +0.107 ns),
+and the ECO's endpoints had +0.44 ns. But legalization had left the
+isolating buffers 60 to 85 um from their a222oi_1 (slew 1.04 ns), and leaf
+buffers far from their drivers (0.70 ns on ``hold_mid_i[5]_reg/Q``, a net
+of the release that repair may not touch).
+
+Try eco function 15
+===================
+
+Each leaf buffer is put beside its driver before legalization and locked
+during the improvement, and each isolating buffer is put back beside its
+cell after it. Setup on the estimate: worst +0.127 ns (the release's path),
+``hold_mid_*`` +0.536 ns, ``stage_s_*`` +0.530 ns, ``blend_base_*`` +1.18
+ns. Thirteen pins still read 0.51 to 0.53 ns of slew: two release nets
+driven by changed registers of the smallest size, and new nets that the
+last legalization had stretched. The changed registers that drive a leaf
+now take the next size up, and design repair runs once more after the last
+setup repair.
+

@@ -100,6 +100,7 @@ name = "cut_link"
 build = "python3 tests/faults/scan_shift/cut_link.py $build/final.v $build/final.v"
 command = "python3 scripts/scan_shift.py --netlist $build/final.v --out $build/checks/fault_scan_cut"
 says = "breaks after"
+needs = ["$build/final.v"]
 release = true
 
 [[fault]]
@@ -107,6 +108,7 @@ name = "enable_stuck"
 build = "python3 tests/faults/scan_shift/enable_stuck.py $build/final.v $build/final.v"
 command = "python3 scripts/scan_shift.py --netlist $build/final.v --out $build/checks/fault_scan_enable"
 says = "mismatch chain"
+needs = ["$build/final.v"]
 release = true
 
 [[fault]]

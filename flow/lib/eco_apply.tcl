@@ -208,6 +208,35 @@ namespace eval eco {
     return $index
   }
 
+  # An added cell of a master without a stronger twin drives its loads
+  # through a buf_2 of its own. Returns the nets between cell and buffer.
+  proc isolate {masters} {
+    variable block
+    variable added
+    variable made
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+    set nets {}
+    set index 0
+    foreach inst $added {
+      if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master eco_isolate_$index]
+        set inner [odb::dbNet_create $block eco_isolate_net_$index]
+        $iterm disconnect
+        $iterm connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+        lappend added $buffer
+        lappend made $inner
+        lappend nets $inner
+        incr index
+      }
+    }
+    return $nets
+  }
+
   # Dead gates: a cell whose every output has no load, no port and no
   # other driver goes, with its antenna diodes, and its inputs are
   # looked at next.
@@ -337,6 +366,48 @@ namespace eval eco {
         $inst setLocation {*}$location
       }
     }
+  }
+
+  # Each buffer of buffer_leaves (kind leaf) or isolate (kind isolate) is
+  # put beside its driver, so the net that it isolates stays short.
+  proc seat_buffers {kind} {
+    variable added
+    set seated {}
+    foreach inst $added {
+      if {![regexp "^eco_${kind}_\\d+\$" [$inst getName]]} continue
+      set input [[$inst findITerm A] getNet]
+      foreach iterm [$input getITerms] {
+        set driver [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$driver isPlaced]} {
+          lassign [$driver getLocation] x y
+          $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+          lappend seated $inst
+        }
+      }
+    }
+    return $seated
+  }
+
+  # A changed register of the smallest size whose output is also a cone's
+  # leaf drives the release's loads and a leaf buffer on a net that the
+  # repair may not touch, so it takes the next size up.
+  proc upsize_leaf_registers {} {
+    variable redriven
+    variable leaves
+    set nets {}
+    foreach net [dict values $leaves] {
+      dict set nets $net 1
+    }
+    set resized {}
+    foreach inst [lsort -unique $redriven] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*__s?dfx?[a-z]*_)1$} $master -> stem]} continue
+      set output [$inst findITerm Q]
+      if {$output eq "NULL" || ![dict exists $nets [$output getNet]]} continue
+      $inst swapMaster [[ord::get_db] findMaster ${stem}2]
+      lappend resized $inst
+    }
+    return $resized
   }
 
   # Every cell and net of the release is held against repair but the

@@ -28,6 +28,14 @@ set pins_before [net_pins $block]
 eco::start $block
 source $eco_build/eco_edits.tcl
 puts "eco function: [eco::buffer_leaves] release nets drive the cones through a buffer"
+
+# An a222oi_1 gives 0.44 ns at ss into 3.3 fF and has no stronger twin, so
+# design repair strung up to 35 clkbuf_1 repeaters behind one, on the
+# blend's worst path (try eco function 12). Each drives its loads through a
+# buf_2 instead, and the net between them is left out of the repair.
+set isolated [eco::isolate sky130_fd_sc_hd__a222oi_1]
+puts "eco function: [llength $isolated] a222oi_1 outputs isolated by a buf_2"
+puts "eco function: [llength [eco::upsize_leaf_registers]] changed registers that drive a leaf upsized"
 set removed [eco::sweep]
 puts "eco function: [llength $eco::added] cells added, [llength $removed] dead cells removed"
 checks::write_text $reports/eco_function_cells.txt \
@@ -38,11 +46,35 @@ checks::write_text $reports/eco_function_cells.txt \
 # errors after three rounds (try eco function 1). Two free sites each side
 # spread them.
 eco::place_added
+set seated [eco::seat_buffers leaf]
 eco::join_registers
 puts "eco function: scan chains joined at: [join $eco::stitched {; }]"
 foreach inst $eco::added {
   dpl::set_padding_inst $inst 2 2
 }
+place_changed_cells $block $cells_before $views
+
+# That legalization moves added cells up to 111 um, in no order, so the
+# cells of one path ended far apart and repair strung wire buffers between
+# them (try eco function 10). Detailed placement improvement with every
+# other cell locked shortens the new nets. The leaf buffers stay beside
+# their drivers, and each isolating buffer is put back beside its cell.
+set locked {}
+dict for {name state} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+foreach inst $seated {
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+improve_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco function: [llength [eco::seat_buffers isolate]] isolating buffers put beside their drivers"
 place_changed_cells $block $cells_before $views
 
 # The cones come from synthesis with its smallest sizes and no wires: the
@@ -55,6 +87,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_placed.txt
 set held [eco::hold_release_logic]
+foreach net $isolated {
+  $net setDoNotTouch 1
+}
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
@@ -70,7 +105,19 @@ foreach inst $eco::added {
 place_changed_cells $block $cells_before $views
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $eco_setup_margin
+place_changed_cells $block $cells_before $views
+
+# Legalizing the repaired cells left slews of up to 0.53 ns at ss on the
+# estimate (try eco function 15), so design repair runs once more on the
+# legal places.
+estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
 eco::free $held
+foreach net $isolated {
+  $net setDoNotTouch 0
+}
 place_changed_cells $block $cells_before $views
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_repaired.txt
