@@ -337,7 +337,7 @@ RELEASE_BUILD ?= $(BUILD)
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 ECO_COMMON_TCL := $(filter-out $(NPC_PADDING),$(COMMON_TCL))
-ECO_TCL := $(ECO_COMMON_TCL) flow/pcc/eco_function.tcl flow/lib/eco_apply.tcl flow/lib/routed.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl
+ECO_FUNCTION_TCL := $(ECO_COMMON_TCL) flow/pcc/eco_function.tcl flow/lib/eco_apply.tcl flow/lib/routed.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl
 ECO_HOLD := shift:eco_function:eco_hold_shift func:eco_hold_shift:eco_final
 ECO_CHECKS := $(ECO_BUILD)/checks
 .PHONY: eco-source eco-synth eco-function eco-final eco-handoff eco-signoff eco-own-checks
@@ -377,7 +377,7 @@ $(ECO_BUILD)/eco_edits.tcl: $(ECO_BUILD)/digest/edits
 
 # the edits on the routed database, then hold at ff in each mode
 $(ECO_BUILD)/digest/eco_function: FORCE | $(ECO_BUILD)/eco_edits.tcl $(RELEASE_BUILD)/final.odb
-	$(call digest,$(ECO_TCL) $(ECO_BUILD)/eco_edits.tcl $(RELEASE_BUILD)/final.odb constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc,$(ECO_HOLD))
+	$(call digest,$(ECO_FUNCTION_TCL) $(ECO_BUILD)/eco_edits.tcl $(RELEASE_BUILD)/final.odb constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc,$(ECO_HOLD))
 
 $(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/digest/eco_function
 	BUILD=$(RELEASE_BUILD) ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f 'eco function %e s' -o $(ECO_BUILD)/logs/eco_function.time \
