@@ -228,3 +228,33 @@ last legalization had stretched. The changed registers that drive a leaf
 now take the next size up, and design repair runs once more after the last
 setup repair.
 
+Try eco function 16
+===================
+
+The placement of try 15, with the changed registers that drive a leaf one
+size up and a last design repair, routed. Global routing ended with
+congestion (GRT-0115); 1,169 nets were routed again, the detailed router
+went from 3,688 violations to 0 in ten iterations, and antenna repair took
+32 nets, then 1. The stage took 63 minutes at 4 threads. On the own
+extraction at ss (func, after the shift hold session)::
+
+   u_det/blend_base_q[12]_reg/D   -1.006 ns   (u_rot/y_weight[0]_reg, 24 cells)
+   u_det/hold_mid_q[8]_reg/D      +0.410 ns
+   u_det/stage_s_i[9]_reg/D       +0.163 ns
+   max slew: 50 and more pins over 0.5 ns, worst 2.01 ns (u_det/eco_424/Y)
+
+The new nets took detours: ``eco_net_332`` joins two pins 97 um apart and
+read 0.115 pF, about seven times its length in wire. The cones sit in the
+cluster around ``u_det``, which is at 60 to 70% cell area and whose tracks
+the release's routes already fill. The func hold session then stopped on
+the placement check::
+
+   [WARNING DPL-0011] Padding check failed (3).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+on the three a222oi_1 cells, whose isolating buffers had been put against
+their right side, where npc.2 wants one free site. Each isolating buffer
+now sits two sites away, and each added cell's padding returns to its
+master's npc padding after the first legalization (an instance's padding
+hides the master's).
+

@@ -369,9 +369,13 @@ namespace eval eco {
   }
 
   # Each buffer of buffer_leaves (kind leaf) or isolate (kind isolate) is
-  # put beside its driver, so the net that it isolates stays short.
+  # put beside its driver, so the net that it isolates stays short. Two
+  # sites lie between them, since an a222oi_1 takes a padding of one on its
+  # right for npc.2 and legalization leaves a buffer on a free site alone.
   proc seat_buffers {kind} {
+    variable block
     variable added
+    set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     set seated {}
     foreach inst $added {
       if {![regexp "^eco_${kind}_\\d+\$" [$inst getName]]} continue
@@ -380,7 +384,7 @@ namespace eval eco {
         set driver [$iterm getInst]
         if {[$iterm isOutputSignal] && [$driver isPlaced]} {
           lassign [$driver getLocation] x y
-          $inst setLocation [expr {$x + [[$driver getMaster] getWidth]}] $y
+          $inst setLocation [expr {$x + [[$driver getMaster] getWidth] + $gap}] $y
           lappend seated $inst
         }
       }
@@ -408,6 +412,67 @@ namespace eval eco {
       lappend resized $inst
     }
     return $resized
+  }
+
+  # Every cell that the release does not hold keeps one free site on each
+  # side, or more where its master's npc padding asks for it, since an
+  # instance's padding hides the master's, and legalization let a new cell
+  # abut a release cell that wants a free site beside it (try eco function
+  # 17).
+  proc pad_new_cells {cells_before padding_file} {
+    variable block
+    set sides {}
+    set handle [open $padding_file]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^set_placement_padding -masters (\S+) -left (\d+) -right (\d+)} $line -> master left right]} {
+        dict set sides $master [list $left $right]
+      }
+    }
+    close $handle
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells_before [$inst getName]]} continue
+      set master [[$inst getMaster] getName]
+      lassign [expr {[dict exists $sides $master] ? [dict get $sides $master] : {0 0}}] left right
+      dpl::set_padding_inst $inst [expr {max($left, 1)}] [expr {max($right, 1)}]
+    }
+  }
+
+  # Every cell and net made since the release's database was read joins
+  # the added cells and new nets, so that a later repair may touch them.
+  proc adopt {cells_before pins_before} {
+    variable block
+    variable added
+    variable made
+    foreach inst [$block getInsts] {
+      if {![dict exists $cells_before [$inst getName]] && [lsearch -exact $added $inst] < 0} {
+        lappend added $inst
+      }
+    }
+    foreach net [$block getNets] {
+      if {![dict exists $pins_before [$net getName]] && [lsearch -exact $made $net] < 0} {
+        lappend made $net
+      }
+    }
+  }
+
+  # The added cells of one unit go into an inclusive region of the given
+  # box, each moved to the nearest point of it. Returns the region.
+  proc gather {unit box} {
+    variable block
+    variable added
+    lassign $box x0 y0 x1 y1
+    set region [odb::dbRegion_create $block eco_$unit]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    foreach inst $added {
+      if {![string match $unit/* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      $region addInst $inst
+    }
+    return $region
   }
 
   # Every cell and net of the release is held against repair but the

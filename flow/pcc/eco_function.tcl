@@ -47,6 +47,27 @@ checks::write_text $reports/eco_function_cells.txt \
 # spread them.
 eco::place_added
 set seated [eco::seat_buffers leaf]
+
+# The changed registers sit in a cluster at 60 to 70% cell area whose
+# tracks the release already fills. Routed there, the new nets took detours
+# of up to seven times their length (0.115 pF on a 97 um net), with slews
+# of up to 2.0 ns and -1.0 ns of setup at ss (try eco function 16). The
+# detector's cones go into the nearly empty rows west of the changed
+# registers instead, which the sample path's leaves border.
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set xs {}
+set ys {}
+foreach inst $eco::redriven {
+  lassign [$inst getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set reach [expr {round(200.0 * $dbu)}]
+set east [expr {[tcl::mathfunc::min {*}$xs] - round(10.0 * $dbu)}]
+set cone_box [list [expr {$east - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach / 2}] \
+  $east [expr {[tcl::mathfunc::max {*}$ys] + $reach / 2}]]
+set cone_region [eco::gather u_det $cone_box]
+puts "eco function: [llength [$cone_region getRegionInsts]] cells of u_det gathered in $cone_box"
 eco::join_registers
 puts "eco function: scan chains joined at: [join $eco::stitched {; }]"
 foreach inst $eco::added {
@@ -97,14 +118,13 @@ repair_timing -setup -setup_margin $eco_setup_margin
 
 # The padding served the first spread only. Legalizing the repaired cells
 # with it moved them up to 135 um and lost 2.1 ns of the repair (try eco
-# function 8), so the repaired cells are legalized without it and setup
-# is repaired once more on the legal places.
-foreach inst $eco::added {
-  dpl::set_padding_inst $inst 0 0
-}
+# function 8), so the repaired cells are legalized with their masters'
+# npc padding alone and setup is repaired once more on the legal places.
+eco::pad_new_cells $cells_before $views/npc_padding.tcl
 place_changed_cells $block $cells_before $views
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $eco_setup_margin
+eco::pad_new_cells $cells_before $views/npc_padding.tcl
 place_changed_cells $block $cells_before $views
 
 # Legalizing the repaired cells left slews of up to 0.53 ns at ss on the
@@ -118,6 +138,7 @@ eco::free $held
 foreach net $isolated {
   $net setDoNotTouch 0
 }
+eco::pad_new_cells $cells_before $views/npc_padding.tcl
 place_changed_cells $block $cells_before $views
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_repaired.txt
@@ -128,7 +149,42 @@ if {[info exists ::env(ECO_STOP)]} {
   exit
 }
 
+odb::dbRegion_destroy $cone_region
 route_and_check $block $pins_before $cells_before $reports eco_function
+
+# Repair on the extraction
+# The routes still run longer than the estimate: on the own extraction at
+# ss the routed cones had 80 slew pins over 0.5 ns, up to 1.16 ns, and 36
+# ps of setup on hold_mid_i[8] (try eco function 17). Design and setup
+# repair run once more on the extracted routes, with the release held as
+# before, and the nets that they change are routed again.
+set spef $eco_build/eco_function_routed.spef
+stage::save $eco_build/eco_function_routed.odb
+exec env DATABASE=$eco_build/eco_function_routed.odb CORNER=ss SPEF=$spef openroad -no_init -threads 4 -exit \
+  -log $eco_build/logs/extract_eco_function_routed.log flow/pcc/extract.tcl > /dev/null
+estimate_parasitics -placement
+read_spef $spef
+report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_extracted.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_function_extracted.txt
+
+eco::adopt $cells_before $pins_before
+set routed_cells [cell_states $block]
+set routed_pins [net_pins $block]
+set held [eco::hold_release_logic]
+foreach net $isolated {
+  $net setDoNotTouch 1
+}
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports test_mode]
+repair_timing -setup -setup_margin $eco_setup_margin
+eco::free $held
+foreach net $isolated {
+  $net setDoNotTouch 0
+}
+eco::pad_new_cells $cells_before $views/npc_padding.tcl
+place_changed_cells $block $routed_cells $views
+route_and_check $block $routed_pins $routed_cells $reports eco_function_repair
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_routed.txt
