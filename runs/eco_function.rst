@@ -258,3 +258,32 @@ now sits two sites away, and each added cell's padding returns to its
 master's npc padding after the first legalization (an instance's padding
 hides the master's).
 
+Try eco function 17
+===================
+
+The 667 added cells of ``u_det`` go into an inclusive region 200 um wide
+west of the changed registers (x 603 to 803 um, y 1,404 to 1,631 um), rows
+that the placement had left nearly empty and that border the sample path's
+leaves (``u_eq/s_i`` at x 709 to 785 um). The estimate after placement and
+repair read +0.127 ns, the release's own path. Routing 1,115 nets started
+from 1,049 violations (3,688 in try 16) and reached 0 in eight iterations;
+one antenna round took 19 nets, and the stage took 28 minutes. On the own
+extraction at ss (func, after the shift hold session)::
+
+   u_det/hold_mid_i[8]_reg/D      +0.036 ns
+   u_det/stage_s_i[8]_reg/D       +0.359 ns
+   u_det/blend_base_i[12]_reg/D   +1.113 ns
+   release's worst path           +0.10 ns (u_eq/delta_im[0][36]_reg)
+   max slew: 80 pins over 0.5 ns, worst 1.16 ns (u_det/blend_base_valid_reg/Q)
+
+The routes still ran longer than the estimate, and the scan enable reached
+the added flops in the region through the release's held net (0.59 ns at
+their SCE pins). The func hold session stopped on the placement check again,
+now on a release cell (``u_det/_4434_``) that an added cell abutted on its
+padded side.
+
+The stage now gives every new cell one free site on each side (more where
+its master's npc padding asks for it), and after routing it extracts the
+routes, repairs slew, capacitance and setup once more on that extraction
+with the release held, and routes the changed nets again.
+

@@ -368,6 +368,46 @@ namespace eval eco {
     }
   }
 
+  # The scan pins of the added registers hang on nets of the release
+  # (the scan enable's leaf and the predecessor's output), which repair
+  # may not touch, so each such net drives them through a buf_2 of its
+  # own, named as a leaf buffer.
+  proc buffer_scan_pins {} {
+    variable block
+    variable added
+    variable made
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+    set own {}
+    foreach inst $added {
+      dict set own $inst 1
+    }
+    set loads {}
+    foreach inst $added {
+      foreach pin {SCE SCD} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[lsearch -exact $made $net] >= 0} continue
+        dict lappend loads $net $iterm
+      }
+    }
+    set index 0
+    dict for {net iterms} $loads {
+      set buffer [odb::dbInst_create $block $master eco_leaf_scan_$index]
+      set buffered [odb::dbNet_create $block eco_leaf_scan_net_$index]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffered
+      lappend added $buffer
+      lappend made $buffered
+      incr index
+    }
+    return $index
+  }
+
   # Each buffer of buffer_leaves (kind leaf) or isolate (kind isolate) is
   # put beside its driver, so the net that it isolates stays short. Two
   # sites lie between them, since an a222oi_1 takes a padding of one on its
@@ -378,7 +418,7 @@ namespace eval eco {
     set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
     set seated {}
     foreach inst $added {
-      if {![regexp "^eco_${kind}_\\d+\$" [$inst getName]]} continue
+      if {![regexp "^eco_${kind}_(scan_)?\\d+\$" [$inst getName]]} continue
       set input [[$inst findITerm A] getNet]
       foreach iterm [$input getITerms] {
         set driver [$iterm getInst]

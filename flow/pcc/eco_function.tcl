@@ -70,6 +70,8 @@ set cone_region [eco::gather u_det $cone_box]
 puts "eco function: [llength [$cone_region getRegionInsts]] cells of u_det gathered in $cone_box"
 eco::join_registers
 puts "eco function: scan chains joined at: [join $eco::stitched {; }]"
+puts "eco function: [eco::buffer_scan_pins] release nets drive scan pins of added registers through a buffer"
+lappend seated {*}[eco::seat_buffers leaf]
 foreach inst $eco::added {
   dpl::set_padding_inst $inst 2 2
 }
