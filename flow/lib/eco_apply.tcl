@@ -425,6 +425,7 @@ namespace eval eco {
         if {[$iterm isOutputSignal] && [$driver isPlaced]} {
           lassign [$driver getLocation] x y
           $inst setLocation [expr {$x + [[$driver getMaster] getWidth] + $gap}] $y
+          $inst setPlacementStatus PLACED
           lappend seated $inst
         }
       }
