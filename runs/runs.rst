@@ -602,3 +602,43 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - eco_function
+   * - eco function 10 to 15 (patch with the blend's base a cycle ahead; placement studies on sign 15's final database, 4 threads)
+     - placed and repaired, not routed; estimate from -0.69 ns (try 10) to +0.127 ns, the release's own path (try 15)
+     - 765 cells added, 95 removed
+     - +0.127 (estimate, try 15)
+     -
+     -
+     -
+     -
+     -
+     - eco_function
+   * - eco function 16 (routed in the cluster around u_det)
+     - ECO stage routed (0 violations, antennas repaired); own extraction at ss: -1.006 ns, slews up to 2.01 ns; func hold session stopped on the padding check
+     - 765 cells added, 95 removed
+     - -1.006 (own extraction)
+     -
+     -
+     - congested
+     - 0
+     -
+     - eco_function
+   * - eco function 17 (cones in a region west of the changed registers)
+     - ECO stage routed (0 violations); own extraction at ss: +0.036 ns on the ECO's paths, 80 slew pins over 0.5 ns (worst 1.16 ns); func hold session stopped on the padding check
+     - 765 cells added, 95 removed
+     - +0.036 (own extraction)
+     -
+     -
+     -
+     - 0
+     -
+     - eco_function
+   * - sign 16 (make signoff THREADS=8 on a clean clone of 379168b, empty build folder)
+     - whole make signoff, SIGNOFF PASS (31 passed); own checks all pass; its 25 databases, netlists and DEF files equal sign 15's byte for byte (the GDS differs in 2,532 bytes, not looked into)
+     - 47,870 (synthesis)
+     - +0.102 (func ss)
+     - 0.000
+     - +0.052 (shift ff)
+     - 0 (router)
+     - 0
+     - 641,017
+     - eco_function

@@ -455,12 +455,13 @@ namespace eval eco {
     return $resized
   }
 
-  # Every cell that the release does not hold keeps one free site on each
+  # Every cell made since cells_before keeps extra free sites on each
   # side, or more where its master's npc padding asks for it, since an
   # instance's padding hides the master's, and legalization let a new cell
   # abut a release cell that wants a free site beside it (try eco function
-  # 17).
-  proc pad_new_cells {cells_before padding_file} {
+  # 17). Legalization honours the padding of the cells that it moves, not
+  # that of locked ones (try eco function 18).
+  proc pad_new_cells {cells_before padding_file {extra 1}} {
     variable block
     set sides {}
     set handle [open $padding_file]
@@ -474,7 +475,7 @@ namespace eval eco {
       if {[dict exists $cells_before [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       lassign [expr {[dict exists $sides $master] ? [dict get $sides $master] : {0 0}}] left right
-      dpl::set_padding_inst $inst [expr {max($left, 1)}] [expr {max($right, 1)}]
+      dpl::set_padding_inst $inst [expr {max($left, $extra)}] [expr {max($right, $extra)}]
     }
   }
 

@@ -184,7 +184,8 @@ eco::free $held
 foreach net $isolated {
   $net setDoNotTouch 0
 }
-eco::pad_new_cells $cells_before $views/npc_padding.tcl
+eco::pad_new_cells $cells_before $views/npc_padding.tcl 0
+eco::pad_new_cells $routed_cells $views/npc_padding.tcl
 place_changed_cells $block $routed_cells $views
 route_and_check $block $routed_pins $routed_cells $reports eco_function_repair
 
