@@ -97,8 +97,21 @@ improve_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco function: [llength [eco::seat_buffers isolate]] isolating buffers put beside their drivers"
+set pairs [eco::seat_buffers isolate]
+puts "eco function: [llength $pairs] isolating buffers put beside their drivers"
 place_changed_cells $block $cells_before $views
+
+# Later legalizations moved isolating buffers 50 um from their cells, and
+# the held net between them read 0.97 ns (try eco function 18), so each
+# pair stays locked until routing.
+foreach net $isolated {
+  foreach iterm [$net getITerms] {
+    lappend pairs [$iterm getInst]
+  }
+}
+foreach inst [lsort -unique $pairs] {
+  $inst setPlacementStatus LOCKED
+}
 
 # The cones come from synthesis with its smallest sizes and no wires: the
 # added y_weight register drove 11 loads 600 um away, and the blend's path
@@ -152,6 +165,9 @@ if {[info exists ::env(ECO_STOP)]} {
 }
 
 odb::dbRegion_destroy $cone_region
+foreach inst [lsort -unique $pairs] {
+  $inst setPlacementStatus PLACED
+}
 route_and_check $block $pins_before $cells_before $reports eco_function
 
 # Repair on the extraction
