@@ -287,3 +287,29 @@ its master's npc padding asks for it), and after routing it extracts the
 routes, repairs slew, capacitance and setup once more on that extraction
 with the release held, and routes the changed nets again.
 
+Try eco function 18
+===================
+
+The flow of commit 9325d9d on a clean clone, with the release's build
+folder copied from run sign 15, as the candidate for release 1.2 (``make
+eco-function eco-handoff THREADS=4``). Nine nets of the release fed the
+scan pins of the added registers (scan enable leaves and predecessors'
+outputs), which repair may not touch, so each now drives them through a
+buf_2 of its own beside its driver. The first routing of 1,182 nets reached
+0 violations, and antenna repair took 24 nets, then 1. On the extraction
+of the routes at ss, before the new repair round, setup was met everywhere
+(worst +0.10 ns, the release's own paths; the ECO's paths above +0.13
+ns), but 97 pins read over 0.5 ns of slew, up to 0.97 ns on the nets
+between two a222oi_1 cells and their isolating buffers, which later
+legalizations had moved 50 um away. The repair round then stopped in
+legalization::
+
+   [WARNING DPL-0011] Padding check failed (30).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+The cells that the first pass made were locked there with their extra
+free site, and legalization had put newly repaired cells into it: it
+honours the padding of the cells that it moves, not that of locked ones.
+After routing, only the cells of the new repair now keep the extra site,
+and each a222oi_1 stays locked with its buffer from their seating on.
+

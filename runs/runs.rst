@@ -642,3 +642,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 641,017
      - eco_function
+   * - eco function 18 (candidate for release 1.2: make eco-function on a clean clone of 9325d9d with sign 15's release build)
+     - first routing clean; own extraction at ss: setup met (ECO's paths above +0.13 ns), 97 slew pins over 0.5 ns (worst 0.97 ns); the repair round after routing stopped on the padding check
+     - 765 cells added, 95 removed, 9 scan buffers
+     - +0.10 (own extraction, release paths)
+     -
+     -
+     -
+     - 0
+     -
+     - eco_function

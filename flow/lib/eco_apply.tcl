@@ -455,12 +455,12 @@ namespace eval eco {
     return $resized
   }
 
-  # Every cell made since cells_before keeps extra free sites on each
-  # side, or more where its master's npc padding asks for it, since an
+  # Every cell made or resized since cells_before keeps extra free sites
+  # on each side, or more where its master's npc padding asks for it, as an
   # instance's padding hides the master's, and legalization let a new cell
   # abut a release cell that wants a free site beside it (try eco function
   # 17). Legalization honours the padding of the cells that it moves, not
-  # that of locked ones (try eco function 18).
+  # that of locked ones (tries eco function 18 and 19).
   proc pad_new_cells {cells_before padding_file {extra 1}} {
     variable block
     set sides {}
@@ -472,8 +472,9 @@ namespace eval eco {
     }
     close $handle
     foreach inst [$block getInsts] {
-      if {[dict exists $cells_before [$inst getName]]} continue
       set master [[$inst getMaster] getName]
+      set name [$inst getName]
+      if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq $master} continue
       lassign [expr {[dict exists $sides $master] ? [dict get $sides $master] : {0 0}}] left right
       dpl::set_padding_inst $inst [expr {max($left, $extra)}] [expr {max($right, $extra)}]
     }

@@ -36,7 +36,7 @@ skew from 0.614 to 0.555 ns and the crossing spread from 0.611 and 0.612
 ns (func, shift) to 0.465 and 0.473 ns at ss. Setup went from +0.069 to
 +0.102 ns and hold from +0.032 to +0.052 ns; the clk_sym insertion rose
 from 3.104 to 3.374 ns and clk_half fell from 3.433 to 3.382 ns, within
-3.5 ns. CI passed in 1,253 s at the last landing, against an aim of 20
+3.5 ns. CI passed in 1,172 s at the last landing, against an aim of 20
 minutes.
 
 Release 1.2 is **not made**. It changes the timing detector's midpoint as a
@@ -46,12 +46,24 @@ EQ_TAPS 2 from 21.13 to 23.18 dB. The specification, the model and its
 tests, the review (doc/design_review.rst, M1 to M6), the RTL and testbench
 patches in `eco/`, the ECO stage (`make eco-function`) and its sign-off
 configuration (`signoff/pcc_eco.toml`, `make eco-signoff`) are in. On the
-patched RTL the testbench passes and prints `FIGURE cancellation_db 23.18`.
-The ECO stage is not closed: on the final database of sign 15 its cones'
-worst setup path read -1.13 ns on the placed estimate in the last try
-(runs/eco_function.rst), no try has been routed with timing met, and no
-sign-off run of the ECO has been made. `make eco-signoff` is therefore
-expected to fail today, and `signoff/pending` lists the ECO's open items.
+patched RTL the testbench passes and prints `FIGURE cancellation_db 23.18`,
+and coverage and mutants pass. The patch forms `weight s[n'+1] + 4` a
+cycle ahead and maps the blend in a module of its own, and the ECO stage
+places the detector's cones in the nearly empty rows west of the changed
+registers, since routed inside the cluster around `u_det` their nets took
+detours of up to seven times their length. Routed that way (try eco
+function 17 and the candidate run of try 18, runs/eco_function.rst), the
+ECO met setup at ss on the own extraction, +0.036 ns on its own paths in
+try 17, but up to 97 pins read over 0.5 ns of slew, and the hold sessions
+or the repair round after routing stopped on the placement check. The
+ECO's database, its views and its sign-off run do not exist yet, so
+`make eco-signoff` is expected to fail today, and `signoff/pending` lists
+the ECO's open items.
+
+Run sign 16, a whole `make signoff THREADS=8` on a clean clone of 379168b
+(181 minutes beside the ECO's runs), rebuilt release 1.1: SIGNOFF PASS with
+31 checks passed, every own check passing, and its 25 databases, netlists
+and DEF files equal to those of sign 15 byte for byte.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
