@@ -494,16 +494,20 @@ eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     cones, the dead gates of the old cones and their
                     antenna diodes removed; the new cells placed at the
                     mean of their neighbours over 40 passes, the leaf
-                    buffers beside their drivers, the added registers
-                    clocked from the leaf of the nearest register on their
-                    clock and stitched into its scan chain after it,
-                    legalized with two sites of padding and every other
-                    cell locked, then improved by detailed placement with
-                    the release's cells and the leaf buffers locked;
-                    design and setup repair on the placed estimate with the
-                    release's cells and nets held by dont_touch, legalized
-                    again without padding, setup and design repair once
-                    more; the changed nets routed again, antennas repaired
+                    buffers beside their drivers, the cones of ``u_det`` in
+                    an inclusive region 200 um wide west of the changed
+                    registers, the added registers clocked from the leaf of
+                    the nearest register on their clock and stitched into
+                    its scan chain after it, their scan pins fed through
+                    buffers of their own, legalized with two sites of
+                    padding and every other cell locked, then improved by
+                    detailed placement; design and setup repair on the
+                    placed estimate with the release's cells and nets held
+                    by dont_touch, legalized again with one free site beside
+                    each new or resized cell, setup and design repair once
+                    more; the changed nets routed again, antennas repaired;
+                    design and setup repair on the extracted routes and the
+                    nets that it changes routed again
 hold                ``flow/pcc/eco_final_hold.tcl``, shift then func at ff, as
                     in the release's last ECO
 final, GDS          fill, final database, netlists and GDS, as in the release

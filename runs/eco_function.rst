@@ -313,3 +313,24 @@ honours the padding of the cells that it moves, not that of locked ones.
 After routing, only the cells of the new repair now keep the extra site,
 and each a222oi_1 stays locked with its buffer from their seating on.
 
+Try eco function 19
+===================
+
+The flow of commit 511d51b on the final database of sign 15. The first
+routing (2,574 violations at its start) ended clean, and antenna repair
+took 27 nets, then 1. On the extraction at ss before the repair round,
+setup was met everywhere (worst +0.102 ns, the release's path; none of the
+ECO's paths among the ten worst), and the isolating nets no longer missed,
+but 120 pins read over 0.5 ns, the worst 0.87 ns at
+``u_det/blend_base_i[0]_reg/D``. Design repair on the extraction found 139
+slew misses (with its margin) and resized 114 cells and put 14 buffers on
+60 nets; setup repair kept the worst slack at +0.102 ns. Legalization then
+stopped again::
+
+   [WARNING DPL-0011] Padding check failed (1).
+    u_det/_4563_
+   [ERROR DPL-0033] detailed placement checks failed.
+
+A resized cell, which had no extra free site, was put against a locked
+release cell's padded side. Resized cells now take the extra site as well.
+
