@@ -334,3 +334,37 @@ stopped again::
 A resized cell, which had no extra free site, was put against a locked
 release cell's padded side. Resized cells now take the extra site as well.
 
+Try eco function 20
+===================
+
+The flow of commit 651dfae on the final database of sign 15. Before the
+repair round, the extraction at ss read 99 pins over 0.5 ns (worst 0.80
+ns). Design repair on it (128 slew misses with its margin) and setup repair
+changed 116 cells, legalization passed its check this time, and the 320
+changed nets routed clean (2,037 violations at the start, then two antenna
+rounds of 7 nets and 1). The stage took 50 minutes. The hold sessions read
++0.052 ns (shift) and +0.040 ns (func) at ff and both passed the placement
+check. On the own extraction at ss, func mode, after the shift session::
+
+   u_det/hold_mid_i[8]_reg/D      +1.069 ns
+   u_det/stage_s_i[8]_reg/D       +0.926 ns
+   u_det/blend_base_i[12]_reg/D   +1.439 ns
+   worst of all                   +0.10 ns (u_eq/delta_im[0][36]_reg, the release's)
+   max slew: 54 pins over 0.5 ns, worst 0.88 ns (u_det/eco_409/Y)
+
+Setup is met with a margin of about 1 ns on the ECO's paths, and the
+placement checks pass, but the routes that the repair round makes still
+run longer than its estimate, so slews over 0.5 ns remain. The finish
+stage, the GDS, the views and a sign-off run of the ECO had not run when
+this record was written.
+
+What is left
+============
+
+The slew misses are the last open item seen on the ECO's routes: a
+second repair round on the extraction of the first one's routes, or a
+tighter slew margin in the round after routing, is the next try. Then the
+release candidate is one clean-checkout run of ``make eco-function
+eco-handoff``, the views committed under ``views/eco/``, and ``make
+eco-signoff``.
+

@@ -652,3 +652,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      -
      - eco_function
+   * - eco function 19 and 20 (repair round on the extracted routes; 20 with the extra free site on resized cells)
+     - 19: repair round stopped on the padding check; 20: ECO stage routed twice (0 violations), hold sessions pass; own extraction at ss: ECO's paths +0.93 ns and more, 54 slew pins over 0.5 ns (worst 0.88 ns)
+     - 765 cells added, 95 removed, 9 scan buffers
+     - +0.10 (own extraction, release path)
+     -
+     - +0.040 (func ff, before repair)
+     -
+     - 0
+     -
+     - eco_function

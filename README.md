@@ -52,13 +52,13 @@ cycle ahead and maps the blend in a module of its own, and the ECO stage
 places the detector's cones in the nearly empty rows west of the changed
 registers, since routed inside the cluster around `u_det` their nets took
 detours of up to seven times their length. Routed that way (tries eco
-function 17 to 20, runs/eco_function.rst), the ECO met setup at ss on the
-own extraction (+0.036 ns on its own paths in try 17; in try 19 none of
-its paths among the ten worst, the worst being the release's +0.102 ns),
-but up to 120 pins read over 0.5 ns of slew (worst 0.87 ns in try 19), and
-the repair round after routing or the hold sessions stopped on the
-placement check until try 20. The ECO's closed database, its views and its
-sign-off run do not exist yet, so
+function 17 to 20, runs/eco_function.rst), the ECO meets setup at ss on the
+own extraction, by about 1 ns on its own paths in try 20, where the
+release's +0.10 ns path stays the worst, and its hold sessions pass (+0.052
+and +0.040 ns at ff before repair). Slew is not closed: 54 pins still read
+over 0.5 ns at ss (worst 0.88 ns), because the new routes run longer than
+the estimate that the repair works on. The ECO's closed database, its views
+and its sign-off run do not exist yet, so
 `make eco-signoff` is expected to fail today, and `signoff/pending` lists
 the ECO's open items.
 
