@@ -354,9 +354,10 @@ check. On the own extraction at ss, func mode, after the shift session::
 
 Setup is met with a margin of about 1 ns on the ECO's paths, and the
 placement checks pass, but the routes that the repair round makes still
-run longer than its estimate, so slews over 0.5 ns remain. The finish
-stage, the GDS, the views and a sign-off run of the ECO had not run when
-this record was written.
+run longer than its estimate, so slews over 0.5 ns remain. ``make
+eco-function`` went on to the final database and the GDS (60 minutes in
+all). Its views and a sign-off run of the ECO were not made, since the
+slew misses would fail the electrical check.
 
 What is left
 ============
