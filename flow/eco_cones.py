@@ -277,8 +277,17 @@ def main():
     lines = []
     order = sorted(cone, key=lambda name: new.cells[name][0])
     cell_names = {}
+    # The database keeps the release's module hierarchy, and a cell that the
+    # ECO adds sits in the top module under its flat name. OpenSTA's SPEF
+    # reader did not find cells named under a module that the release lacks
+    # (u_det/u_blend_q/eco_123), so their nets kept the placement estimate
+    # in every extracted session of try eco function 20. Cell names keep one
+    # level, the unit's.
     for index, name in enumerate(order):
-        scope = name.rsplit("/", 1)[0] + "/" if "/" in name else ""
+        scope = ""
+        if "/" in name:
+            unit, _, inner = name.rsplit("/", 1)[0].partition("/")
+            scope = unit + "/" + (inner.replace("/", "_") + "_" if inner else "")
         cell_names[name] = "%s%s%d" % (scope, args.prefix, index)
     for name in order + added:
         cell, pins = new.cells[name]

@@ -151,6 +151,102 @@ namespace eval eco {
     }
   }
 
+  # Each added register takes the clock leaf of its nearest neighbour, and
+  # one leaf of the release's tree (16 sinks) took 27 of them. Its 43 sinks
+  # then read 180 ps of slew at tt against 150 ps (try eco function 20). A
+  # leaf that ends with more sinks than limit hands its added registers to
+  # new leaf buffers of its own driver's master on the same parent net, at
+  # most size each, placed at the mean of their registers.
+  proc split_clock_leaves {limit size} {
+    variable block
+    variable clocking
+    variable added
+    variable made
+    set nets {}
+    foreach inst [dict keys $clocking] {
+      dict lappend nets [[$inst findITerm CLK] getNet] $inst
+    }
+    set buffers {}
+    dict for {net registers} $nets {
+      set driver ""
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } else {
+          incr sinks
+        }
+      }
+      if {$sinks <= $limit} continue
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+        fail "clock leaf [$net getName] has no buffer to copy"
+      }
+      set parent [[$driver findITerm A] getNet]
+      set registers [lsort -command eco::left_of $registers]
+      set groups [expr {int(ceil(double([llength $registers]) / $size))}]
+      set share [expr {int(ceil(double([llength $registers]) / $groups))}]
+      for {set first 0} {$first < [llength $registers]} {incr first $share} {
+        set group [lrange $registers $first [expr {$first + $share - 1}]]
+        set unit [lindex [split [[lindex $group 0] getName] /] 0]
+        set name $unit/eco_clock_leaf_[llength $buffers]
+        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+        set leaf [odb::dbNet_create $block ${name}_net]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm X] connect $leaf
+        foreach register $group {
+          set clock [$register findITerm CLK]
+          $clock disconnect
+          $clock connect $leaf
+        }
+        $buffer setLocation {*}[mean [lmap register $group {$register getLocation}]]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        lappend made $leaf
+        lappend buffers $buffer
+      }
+    }
+    return $buffers
+  }
+
+  proc left_of {a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }
+
+  # The nets of every cell made since cells_before must carry extracted
+  # parasitics after read_spef.
+  proc check_annotation {report cells_before} {
+    variable block
+    report_parasitic_annotation -report_unannotated > $report
+    set listed {}
+    set handle [open $report]
+    while {[gets $handle line] >= 0} {
+      set line [string map {\\ {}} [string trim $line]]
+      if {$line ne "" && ![string match Found* $line]} {
+        dict set listed $line 1
+      }
+    }
+    close $handle
+    set missing {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $cells_before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach other [$net getITerms] {
+          if {![$other isOutputSignal]} continue
+          set pin [string map {\\ {}} [[$other getInst] getName]/[[$other getMTerm] getName]]
+          if {[dict exists $listed $pin]} {
+            dict set missing $pin 1
+          }
+        }
+      }
+    }
+    if {[dict size $missing]} {
+      fail "[dict size $missing] drivers of the ECO's nets have no extracted parasitics, as [lindex [dict keys $missing] 0]"
+    }
+  }
+
   proc redrive {name pin key} {
     variable block
     variable old_nets

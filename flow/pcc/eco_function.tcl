@@ -35,6 +35,8 @@ puts "eco function: [eco::buffer_leaves] release nets drive the cones through a 
 # buf_2 instead, and the net between them is left out of the repair.
 set isolated [eco::isolate sky130_fd_sc_hd__a222oi_1]
 puts "eco function: [llength $isolated] a222oi_1 outputs isolated by a buf_2"
+# routing makes new nets again, so later rounds find these by name
+set isolated_names [lmap net $isolated {$net getName}]
 puts "eco function: [llength [eco::upsize_leaf_registers]] changed registers that drive a leaf upsized"
 set removed [eco::sweep]
 puts "eco function: [llength $eco::added] cells added, [llength $removed] dead cells removed"
@@ -155,6 +157,13 @@ foreach net $isolated {
 }
 eco::pad_new_cells $cells_before $views/npc_padding.tcl
 place_changed_cells $block $cells_before $views
+
+# Most clock leaves of the release have 16 sinks, and none more than 17.
+# A leaf is split where the added registers take it past 21.
+set leaf_buffers [eco::split_clock_leaves 21 16]
+puts "eco function: [llength $leaf_buffers] clock leaf buffers added for the added registers"
+eco::pad_new_cells $cells_before $views/npc_padding.tcl
+place_changed_cells $block $cells_before $views
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_repaired.txt
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $reports/setup_eco_function_repaired_path.txt
@@ -174,36 +183,61 @@ route_and_check $block $pins_before $cells_before $reports eco_function
 # The routes still run longer than the estimate: on the own extraction at
 # ss the routed cones had 80 slew pins over 0.5 ns, up to 1.16 ns, and 36
 # ps of setup on hold_mid_i[8] (try eco function 17). Design and setup
-# repair run once more on the extracted routes, with the release held as
-# before, and the nets that they change are routed again.
-set spef $eco_build/eco_function_routed.spef
-stage::save $eco_build/eco_function_routed.odb
-exec env DATABASE=$eco_build/eco_function_routed.odb CORNER=ss SPEF=$spef openroad -no_init -threads 4 -exit \
-  -log $eco_build/logs/extract_eco_function_routed.log flow/pcc/extract.tcl > /dev/null
-estimate_parasitics -placement
-read_spef $spef
-report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_extracted.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_function_extracted.txt
+# repair run on the extracted routes, with the release held as before, and
+# the nets that they change are routed again. One such round still left
+# 114 slew pins and -1.66 ns of setup under sign-off (try eco function 20),
+# so the rounds go on, each on the extraction of the last one's routes,
+# until setup, slew and capacitance are met there or three have run.
+set repair_rounds 3
+for {set round 0} {1} {incr round} {
+  set spef $eco_build/eco_function_routed_$round.spef
+  stage::save $eco_build/eco_function_routed_$round.odb
+  exec env DATABASE=$eco_build/eco_function_routed_$round.odb CORNER=ss SPEF=$spef openroad -no_init -threads 4 -exit \
+    -log $eco_build/logs/extract_eco_function_routed_$round.log flow/pcc/extract.tcl > /dev/null
+  estimate_parasitics -placement
+  read_spef $spef
+  eco::check_annotation $reports/annotation_eco_function_$round.txt $cells_before
+  report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_extracted_$round.txt
+  report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_function_extracted_$round.txt
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "eco function: extraction %d, worst setup %.3f ns, %d slew and %d capacitance pins over" $round $worst $slews $caps]
+  if {($worst >= 0 && $slews == 0 && $caps == 0) || $round == $repair_rounds} break
 
-eco::adopt $cells_before $pins_before
-set routed_cells [cell_states $block]
-set routed_pins [net_pins $block]
-set held [eco::hold_release_logic]
-foreach net $isolated {
-  $net setDoNotTouch 1
+  eco::adopt $cells_before $pins_before
+  set routed_cells [cell_states $block]
+  set routed_pins [net_pins $block]
+  set held [eco::hold_release_logic]
+
+  # A release net that drives a leaf buffer was routed again and can miss
+  # slew too (u_eq/pin_q[6], 0.51 ns in try eco function 20), so held nets
+  # over the limit are opened for design repair. Their cells stay held.
+  set isolated [lmap name $isolated_names {$block findNet $name}]
+  set opened 0
+  foreach net [slew_violator_nets $reports/slew_violators_$round.txt] {
+    if {[$net isDoNotTouch] && [$net getName] ni $isolated_names} {
+      $net setDoNotTouch 0
+      incr opened
+    }
+  }
+  puts "eco function: round $round, $opened held nets over the slew limit opened for repair"
+  foreach net $isolated {
+    $net setDoNotTouch 1
+  }
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports test_mode]
+  repair_timing -setup -setup_margin $eco_setup_margin
+  eco::free $held
+  foreach net $isolated {
+    $net setDoNotTouch 0
+  }
+  eco::pad_new_cells $cells_before $views/npc_padding.tcl 0
+  eco::pad_new_cells $routed_cells $views/npc_padding.tcl
+  place_changed_cells $block $routed_cells $views
+  route_and_check $block $routed_pins $routed_cells $reports eco_function_repair_$round
 }
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin $eco_setup_margin
-eco::free $held
-foreach net $isolated {
-  $net setDoNotTouch 0
-}
-eco::pad_new_cells $cells_before $views/npc_padding.tcl 0
-eco::pad_new_cells $routed_cells $views/npc_padding.tcl
-place_changed_cells $block $routed_cells $views
-route_and_check $block $routed_pins $routed_cells $reports eco_function_repair
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_routed.txt
