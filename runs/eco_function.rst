@@ -359,6 +359,52 @@ eco-function`` went on to the final database and the GDS (60 minutes in
 all). Its views and a sign-off run of the ECO were not made, since the
 slew misses would fail the electrical check.
 
+Timing checks of sign-off on try eco function 20
+================================================
+
+``signoff run signoff/pcc_eco.toml --only parasitics,slack,electrical,clocks``
+was run on try 20's final database (with ``build`` and ``release`` set to
+its build folder and sign 15's). Its figures differ from the own
+extraction by far::
+
+   fail setup/func/ss_100C_1v60: -1.6596 ns, u_rot/y_weight[1]_reg/Q to u_det/stage_s_i[9]_reg/D; 10 of 10064 endpoints miss
+   fail slew/func/ss_100C_1v60: 114 pins over; worst u_det/u_blend_q/eco_2/A2 1.159 ns (at most 0.5)
+   fail slew/func/tt_025C_1v80: 179.77 ps (at most 150), u_det/blend_base_i[3]_reg/CLK; 43 of 4823 pins over
+   SIGNOFF FAIL pcc_eco (not signed off): 1 passed; failed: clocks; open: slack, electrical
+
+The database keeps the release's module hierarchy, and the ECO's cells
+sit in the top module under flat names. The cells of the new ``pcc_blend``
+instances were named ``u_det/u_blend_i/eco_N``, two levels deep under a
+module instance that the release does not have, and OpenSTA's SPEF reader
+did not find them::
+
+   [WARNING STA-1648] .../eco_function_routed.spef line 2022275, instance u_det/u_blend_q/eco_123:A1 not found.
+
+This warning came 996 times in the stage's repair round and in both hold
+sessions, and in the own checks above. The 290 blend cells' nets kept the
+placement estimate there, so the repair round and the own figures of try
+20 never saw the blend's routes. A name one level deep
+(``u_det/eco_409``) is found, and so is a cell inside a module of the
+release (``u_rot/sine_rom/place27785``). Sign-off flattens the database
+before extraction and was not affected.
+
+The clock slew at tt comes from the added registers. Each took the clock
+leaf of its nearest neighbour, and 27 of them joined one leaf of 16 sinks
+(``clknet_leaf_6_clk_smp_quadrant_south_west_net``, 43 sinks on 444 um of
+wire). The release's leaves have at most 17 sinks.
+
+Changes for the next try: the ECO's cell names keep one level below the
+unit (``u_det/u_blend_q_eco_N``), and the stage stops when a driver on a
+net of the ECO's cells is left without extracted parasitics after
+``read_spef`` (the check, run on try 20's routed database and its
+extraction, stopped on 467 such drivers). A clock leaf that the added
+registers take past 21 sinks hands them to new leaf buffers of its own
+master on the same parent net, 16 at most on each. The repair after
+routing runs in rounds, each on the extraction of the last one's routes,
+until setup, slew and capacitance are met or three rounds have run, and
+release nets that drive a leaf buffer and miss slew are opened to design
+repair.
+
 What is left
 ============
 

@@ -19,8 +19,8 @@ gds = "$build/final.gds"
 [frozen]
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "ANTENNA_*", "u_det/*", "u_rot/*", "u_interp/*"]
-reason = "fill and antenna diodes are placed again after the edits; the dead gates of the changed registers' old cones go, and the added registers join the clk_smp tree, in the three units that the patch touches"
+except = ["u_det/*", "u_rot/*", "u_interp/*"]
+reason = "the dead gates of the changed registers' old cones go, and the added registers join the clk_smp tree on leaf buffers of their own, in the three units that the patch touches"
 
 [[goal]]
 figure = "bench_cancellation_db"
