@@ -393,6 +393,17 @@ leaf of its nearest neighbour, and 27 of them joined one leaf of 16 sinks
 (``clknet_leaf_6_clk_smp_quadrant_south_west_net``, 43 sinks on 444 um of
 wire). The release's leaves have at most 17 sinks.
 
+The logic and layout groups (``--only logic,layout``) on the same database
+passed size, structure, crossings, equiv, rtl, placement, macros, grid,
+routing, antenna, power and ir. The rtl check's proof left 227 of 15,232
+compare points to 20,000 random cycles. Frozen failed only on its own
+table::
+
+   fail listed: 2 frozen.except names that match no change: FILLER_*, ANTENNA_*
+
+The check leaves fill and diodes out by itself, so the two names went from
+``[frozen]``.
+
 Changes for the next try: the ECO's cell names keep one level below the
 unit (``u_det/u_blend_q_eco_N``), and the stage stops when a driver on a
 net of the ECO's cells is left without extracted parasitics after
