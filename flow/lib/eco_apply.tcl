@@ -232,7 +232,7 @@ namespace eval eco {
       if {[dict exists $cells_before [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] < 2} continue
         foreach other [$net getITerms] {
           if {![$other isOutputSignal]} continue
           set pin [string map {\\ {}} [[$other getInst] getName]/[[$other getMTerm] getName]]
@@ -336,11 +336,16 @@ namespace eval eco {
   # Dead gates: a cell whose every output has no load, no port and no
   # other driver goes, with its antenna diodes, and its inputs are
   # looked at next.
+  # The cones can copy a cell whose output nothing reads (the reset mux of
+  # u_smp_reset_sync in tries eco function 20 and 21), so the new nets are
+  # swept as well as the old ones.
   proc sweep {} {
     variable block
     variable old_nets
+    variable made
+    variable added
     variable removed
-    set queue $old_nets
+    set queue [concat $old_nets $made]
     while {[llength $queue]} {
       set queue [lassign $queue net]
       if {[catch {$net getName}]} continue
@@ -382,12 +387,15 @@ namespace eval eco {
         set inst [$iterm getInst]
         if {$inst ne $driver} {
           lappend removed [$inst getName]
+          set added [lsearch -all -inline -not -exact $added $inst]
           odb::dbInst_destroy $inst
         }
       }
       lappend removed [$driver getName]
+      set added [lsearch -all -inline -not -exact $added $driver]
       odb::dbInst_destroy $driver
       if {[llength [$net getITerms]] == 0} {
+        set made [lsearch -all -inline -not -exact $made $net]
         odb::dbNet_destroy $net
       }
       lappend queue {*}$inputs
