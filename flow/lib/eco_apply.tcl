@@ -155,8 +155,11 @@ namespace eval eco {
   # one leaf of the release's tree (16 sinks) took 27 of them. Its 43 sinks
   # then read 180 ps of slew at tt against 150 ps (try eco function 20). A
   # leaf that ends with more sinks than limit hands its added registers to
-  # new leaf buffers of its own driver's master on the same parent net, at
-  # most size each, placed at the mean of their registers.
+  # copies of its own buffers, at most size registers on each copy, placed
+  # at the mean of their registers. The copy reaches up to the first net
+  # with other loads: the leaf buffer hangs on a clkbuf_1 that delays it for
+  # the tree's balance, and a second clkbuf_16 on that clkbuf_1 read 1.15 ns
+  # of slew in try eco function 21.
   proc split_clock_leaves {limit size} {
     variable block
     variable clocking
@@ -167,46 +170,61 @@ namespace eval eco {
       dict lappend nets [[$inst findITerm CLK] getNet] $inst
     }
     set buffers {}
+    set copies 0
     dict for {net registers} $nets {
-      set driver ""
-      set sinks 0
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        } else {
-          incr sinks
-        }
-      }
-      if {$sinks <= $limit} continue
+      set driver [net_driver $net]
+      if {[llength [$net getITerms]] - 1 <= $limit} continue
       if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
         fail "clock leaf [$net getName] has no buffer to copy"
       }
+      set chain [list $driver]
       set parent [[$driver findITerm A] getNet]
+      while {[llength [$parent getITerms]] == 2} {
+        set up [net_driver $parent]
+        if {$up eq "" || [$up findITerm A] eq "NULL"} break
+        set chain [linsert $chain 0 $up]
+        set parent [[$up findITerm A] getNet]
+      }
       set registers [lsort -command eco::left_of $registers]
       set groups [expr {int(ceil(double([llength $registers]) / $size))}]
       set share [expr {int(ceil(double([llength $registers]) / $groups))}]
       for {set first 0} {$first < [llength $registers]} {incr first $share} {
         set group [lrange $registers $first [expr {$first + $share - 1}]]
         set unit [lindex [split [[lindex $group 0] getName] /] 0]
-        set name $unit/eco_clock_leaf_[llength $buffers]
-        set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-        set leaf [odb::dbNet_create $block ${name}_net]
-        $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $parent
-        [$buffer findITerm X] connect $leaf
+        set place [mean [lmap register $group {$register getLocation}]]
+        set input $parent
+        foreach original $chain {
+          set name $unit/eco_clock_leaf_$copies
+          incr copies
+          set buffer [odb::dbInst_create $block [$original getMaster] $name]
+          set output [odb::dbNet_create $block ${name}_net]
+          $output setSigType CLOCK
+          [$buffer findITerm A] connect $input
+          [$buffer findITerm X] connect $output
+          $buffer setLocation {*}$place
+          $buffer setPlacementStatus PLACED
+          lappend added $buffer
+          lappend made $output
+          lappend buffers $buffer
+          set input $output
+        }
         foreach register $group {
           set clock [$register findITerm CLK]
           $clock disconnect
-          $clock connect $leaf
+          $clock connect $input
         }
-        $buffer setLocation {*}[mean [lmap register $group {$register getLocation}]]
-        $buffer setPlacementStatus PLACED
-        lappend added $buffer
-        lappend made $leaf
-        lappend buffers $buffer
       }
     }
     return $buffers
+  }
+
+  proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return ""
   }
 
   proc left_of {a b} {
