@@ -64,11 +64,23 @@ foreach inst $eco::redriven {
   lappend xs $x
   lappend ys $y
 }
-set reach [expr {round(200.0 * $dbu)}]
-set east [expr {[tcl::mathfunc::min {*}$xs] - round(10.0 * $dbu)}]
-set cone_box [list [expr {$east - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $reach / 2}] \
-  $east [expr {[tcl::mathfunc::max {*}$ys] + $reach / 2}]]
+
+# A box from 10 to 210 um west of the changed registers still left the
+# cones at its east side, in rows at 70 to 90% cell area (x 680 to 880
+# um), since each cell went to the nearest point of the box. Legalization and the placement
+# improvement spread them over 190 um of height and 184 of them out of the
+# box, and on the extraction the blend's path read -2.36 ns against -0.32
+# ns on the estimate (try eco function 21). The rows west of x 680 um held
+# taps alone. The box now lies there, from 240 to 110 um west of the
+# changed registers and 60 um above and below them, and the cells settle
+# inside it by the averaging of place_added, held to the box.
+set reach [expr {round(130.0 * $dbu)}]
+set east [expr {[tcl::mathfunc::min {*}$xs] - round(110.0 * $dbu)}]
+set margin [expr {round(60.0 * $dbu)}]
+set cone_box [list [expr {$east - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+  $east [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set cone_region [eco::gather u_det $cone_box]
+eco::settle $cone_region $cone_box 40
 puts "eco function: [llength [$cone_region getRegionInsts]] cells of u_det gathered in $cone_box"
 eco::join_registers
 puts "eco function: scan chains joined at: [join $eco::stitched {; }]"
@@ -91,7 +103,7 @@ dict for {name state} $cells_before {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-foreach inst $seated {
+foreach inst [concat $seated [$cone_region getRegionInsts]] {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
