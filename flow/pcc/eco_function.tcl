@@ -221,19 +221,7 @@ for {set round 0} {1} {incr round} {
   set routed_cells [cell_states $block]
   set routed_pins [net_pins $block]
   set held [eco::hold_release_logic]
-
-  # A release net that drives a leaf buffer was routed again and can miss
-  # slew too (u_eq/pin_q[6], 0.51 ns in try eco function 20), so held nets
-  # over the limit are opened for design repair. Their cells stay held.
   set isolated [lmap name $isolated_names {$block findNet $name}]
-  set opened 0
-  foreach net [slew_violator_nets $reports/slew_violators_$round.txt] {
-    if {[$net isDoNotTouch] && [$net getName] ni $isolated_names} {
-      $net setDoNotTouch 0
-      incr opened
-    }
-  }
-  puts "eco function: round $round, $opened held nets over the slew limit opened for repair"
   foreach net $isolated {
     $net setDoNotTouch 1
   }
