@@ -486,28 +486,36 @@ edits               both syntheses flattened with the database's names
                     designs name alike, and writes the edits as Tcl
 eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     database: fill removed, the cones' cells and nets
-                    created and joined at their leaves, each leaf net
-                    feeding its cone through a buf_2 of its own, each
-                    a222oi_1 driving its loads through a buf_2, changed
-                    registers of the smallest size that drive a leaf
-                    upsized, the changed registers driven from the new
-                    cones, the dead gates of the old cones and their
-                    antenna diodes removed; the new cells placed at the
-                    mean of their neighbours over 40 passes, the leaf
+                    created and joined at their leaves, each cell named one
+                    level below its unit (``u_det/u_blend_q_eco_N``),
+                    each leaf net feeding its cone through a buf_2 of its
+                    own, each a222oi_1 driving its loads through a buf_2,
+                    changed registers of the smallest size that drive a
+                    leaf upsized, the changed registers driven from the new
+                    cones, the dead gates of the old cones, dead copies and
+                    their antenna diodes removed; the new cells placed at
+                    the mean of their neighbours over 40 passes, the leaf
                     buffers beside their drivers, the cones of ``u_det`` in
-                    an inclusive region 200 um wide west of the changed
-                    registers, the added registers clocked from the leaf of
-                    the nearest register on their clock and stitched into
-                    its scan chain after it, their scan pins fed through
-                    buffers of their own, legalized with two sites of
-                    padding and every other cell locked, then improved by
-                    detailed placement; design and setup repair on the
-                    placed estimate with the release's cells and nets held
-                    by dont_touch, legalized again with one free site beside
-                    each new or resized cell, setup and design repair once
-                    more; the changed nets routed again, antennas repaired;
-                    design and setup repair on the extracted routes and the
-                    nets that it changes routed again
+                    an inclusive region in the empty rows 110 to 240 um west
+                    of the changed registers, where they settle over 40
+                    more passes held to it; the added registers clocked
+                    from the leaf of the nearest register on their clock
+                    and stitched into its scan chain after it, their scan
+                    pins fed through buffers of their own, legalized with
+                    two sites of padding and every other cell locked, the
+                    rest improved by detailed placement; design and setup
+                    repair on the placed estimate with the release's cells
+                    and nets held by dont_touch, legalized again with one
+                    free site beside each new or resized cell, setup and
+                    design repair once more; a clock leaf that the added
+                    registers take past 21 sinks copied, with the clkbuf_1
+                    that it hangs on, for at most 16 of them; the changed
+                    nets routed again, antennas repaired; then up to three
+                    rounds of design and setup repair on the extraction of
+                    the last routes, each routing the nets that it changes
+                    again, until setup, slew and capacitance are met there.
+                    The stage stops if a net of the ECO's cells has no
+                    extracted parasitics after ``read_spef``
 hold                ``flow/pcc/eco_final_hold.tcl``, shift then func at ff, as
                     in the release's last ECO
 final, GDS          fill, final database, netlists and GDS, as in the release
@@ -515,8 +523,9 @@ final, GDS          fill, final database, netlists and GDS, as in the release
 
 The ECO's sign-off configuration, ``signoff/pcc_eco.toml``, includes the
 same limits and freezes the ports, pins, outline, placement and clock tree
-of the release's final database, with the fill, the antenna diodes and the
-three units that the patch touches as the exceptions. Its goal is the
+of the release's final database, with the three units that the patch
+touches as the exceptions (the frozen check leaves fill and antenna diodes
+out by itself). Its goal is the
 model's workload cancellation on the bench's ``FIGURE cancellation_db``.
 
 Floorplan check

@@ -416,13 +416,87 @@ until setup, slew and capacitance are met or three rounds have run, and
 release nets that drive a leaf buffer and miss slew are opened to design
 repair.
 
+Try eco function 21
+===================
+
+The flow of commits 6eb5e25 to 305f2b2 on a clean clone, with sign 15's
+release build copied in (``make eco-function eco-handoff THREADS=4``).
+
+The first start (6eb5e25) stopped at the new check on the first
+extraction::
+
+   eco: 1 drivers of the ECO's nets have no extracted parasitics, as u_clk_rst/u_smp_reset_sync_eco_265/X
+
+The cones had copied the reset mux of ``u_smp_reset_sync`` (it was in try
+20 too), and nothing read its output. The sweep now takes the new nets as
+well, and removed it with three more dead copies. The first start's routed
+database, timed on its extraction, showed the other fault: the split clock
+leaf hung two clkbuf_16 on the clkbuf_1 that delays the leaf for the
+tree's balance, and that net read 1.15 ns of slew. A crowded leaf is now
+copied with that clkbuf_1, up to the first net with other loads.
+
+With both fixes (305f2b2), every ECO net carried its extracted parasitics,
+and the figures are the real ones::
+
+   eco function: extraction 0, worst setup -2.360 ns, 301 slew and 0 capacitance pins over
+   eco function: extraction 1, worst setup -3.292 ns, 267 slew and 1 capacitance pins over
+   eco function: extraction 2, worst setup -2.845 ns, 168 slew and 0 capacitance pins over
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_det/place27638/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_det/_2334_
+
+Before routing, the estimate read -0.32 ns on ``hold_mid_i[8]``; on the
+first extraction the same path read -2.36 ns. Each repair round met setup
+on its estimate (+0.102 ns, the release's path), and the routes that
+followed gave -3.29 and -2.85 ns. The nets on the worst path ran 100 to
+340 um between pins, and their routes 1.5 to 5 times that
+(``u_det/u_blend_i_eco_587/Y``: 117 um between pins, 602 um routed). The
+cones lay at the box's east side, in rows at 70 to 90% cell area (x 680 to
+880 um), spread over 190 um of height, with 184 of 640 cells outside the
+box. The rows west of x 680 um held taps alone. The third round stopped
+when design repair tried to buffer a release net that had been opened to
+it for its slew; its loads were held. Held nets stay closed now.
+
+Tries eco function 22 and 23
+============================
+
+Try 22 is the flow of commit 6f61929 on a clean clone with sign 15's
+release build copied in. The cones of ``u_det`` go into a box in the empty
+rows, 110 to 240 um west of the changed registers and 60 um above and below
+them (x 573 to 703 um, y 1444 to 1591 um), settle there over 40 passes of
+the neighbour averaging held to the box, and stay out of the placement
+improvement. Try 23 is the same with held release nets closed to design
+repair after routing (commit c24a94f), started 45 minutes later beside it.
+
+Before routing, the estimate met setup on the ECO's paths (+0.08 ns on
+``hold_mid_i[9]``, against -0.32 ns in try 21). The first routing ended
+clean in both, but its antenna rounds took far longer than in try 21 (37
+nets, then 4 in try 22 and 2 in try 23, so the two detailed routings of
+the same placement did not agree), and try 22 needed 32 stubborn-tile
+iterations on one met1 short. The first extraction was no better::
+
+   try 22: eco function: extraction 0, worst setup -2.476 ns, 527 slew and 0 capacitance pins over
+   try 23: eco function: extraction 0, worst setup -2.694 ns, 505 slew and 0 capacitance pins over
+
+On try 22's worst path (``u_rot/y_weight[1]_reg`` to
+``u_det/stage_s_q[8]_reg``) the nets still run 50 to 176 um between pins
+inside the box, and several routes are 2.5 to 4 times that
+(``u_det/u_blend_q_eco_609/Y``: 109 um between pins, 423 um routed, 0.094
+pF). Where a route follows its pins, the extracted capacitance is about 15%
+above the estimate (``load_slew40157/X``: 0.059 pF estimated, 0.068 pF
+extracted on 182 um). The detours, not the placement alone, make most of
+the 2.5 ns between the estimate and the extraction. The rows of the box
+hold no cells, but the tracks above them were not looked at.
+
 What is left
 ============
 
-The slew misses are the last open item seen on the ECO's routes: a
-second repair round on the extraction of the first one's routes, or a
-tighter slew margin in the round after routing, is the next try. Then the
-release candidate is one clean-checkout run of ``make eco-function
-eco-handoff``, the views committed under ``views/eco/``, and ``make
-eco-signoff``.
-
+The ECO is not closed. With every net of the ECO extracted, the routed
+cones miss setup by 2.4 to 3.3 ns at ss and have 170 to 530 slew pins over
+0.5 ns, and repair rounds on the extraction do not converge, because each
+round's new routes take detours that its estimate does not see. Sign-off's
+own run on try 20 agrees (-1.66 ns, 114 slew pins, clock-pin slew 179.77 ps
+at tt). The next step is the router's side: the global route's congestion
+over the cones' box and the cluster around ``u_det``, and routing the
+ECO's nets with that known (layer ranges or guides for the long nets, or a
+box whose tracks are free). The own extraction of tries 17 to 20 left the
+blend's nets out, so their figures for the blend's paths do not hold.

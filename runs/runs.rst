@@ -623,7 +623,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      - eco_function
    * - eco function 17 (cones in a region west of the changed registers)
-     - ECO stage routed (0 violations); own extraction at ss: +0.036 ns on the ECO's paths, 80 slew pins over 0.5 ns (worst 1.16 ns); func hold session stopped on the padding check
+     - ECO stage routed (0 violations); own extraction at ss (the blend's nets without parasitics, see try 20): +0.036 ns on the ECO's paths, 80 slew pins over 0.5 ns (worst 1.16 ns); func hold session stopped on the padding check
      - 765 cells added, 95 removed
      - +0.036 (own extraction)
      -
@@ -643,7 +643,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 641,017
      - eco_function
    * - eco function 18 (candidate for release 1.2: make eco-function on a clean clone of 9325d9d with sign 15's release build)
-     - first routing clean; own extraction at ss: setup met (ECO's paths above +0.13 ns), 97 slew pins over 0.5 ns (worst 0.97 ns); the repair round after routing stopped on the padding check
+     - first routing clean; own extraction at ss (the blend's nets without parasitics): setup met (ECO's paths above +0.13 ns), 97 slew pins over 0.5 ns (worst 0.97 ns); the repair round after routing stopped on the padding check
      - 765 cells added, 95 removed, 9 scan buffers
      - +0.10 (own extraction, release paths)
      -
@@ -653,11 +653,41 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      - eco_function
    * - eco function 19 and 20 (repair round on the extracted routes; 20 with the extra free site on resized cells)
-     - 19: repair round stopped on the padding check; 20: ECO stage routed twice (0 violations), hold sessions pass; own extraction at ss: ECO's paths +0.93 ns and more, 54 slew pins over 0.5 ns (worst 0.88 ns)
+     - 19: repair round stopped on the padding check; 20: ECO stage routed twice (0 violations), hold sessions pass; own extraction at ss (the blend's nets without parasitics): ECO's paths +0.93 ns and more, 54 slew pins over 0.5 ns (worst 0.88 ns)
      - 765 cells added, 95 removed, 9 scan buffers
      - +0.10 (own extraction, release path)
      -
      - +0.040 (func ff, before repair)
+     -
+     - 0
+     -
+     - eco_function
+   * - eco function 20, sign-off timing, logic, layout, decks and gatesim (signoff run signoff/pcc_eco.toml --only on try 20's final database)
+     - SIGNOFF FAIL: setup -1.66 ns (func ss), 114 slew pins over 0.5 ns at ss (worst 1.159 ns), clock-pin slew 179.77 ps at tt, frozen failed on two unused exceptions; equiv, rtl, structure, crossings, placement, routing, antenna, power, ir, drc, lvs and gatesim passed
+     - 765 cells added, 95 removed
+     - -1.660 (func ss)
+     -
+     - +0.052 (shift ff)
+     -
+     - 0
+     -
+     - eco_function
+   * - eco function 21 (clean clone of 6eb5e25 to 305f2b2: one-level cell names, annotation check, clock leaf copies, repair rounds on the extraction)
+     - first start stopped at the annotation check (a dead copied mux); then ECO stage with three repair rounds, the third stopped on RSZ-3006; own extraction at ss with every ECO net extracted: -2.360, -3.292, -2.845 ns, 301, 267, 168 slew pins
+     - 761 cells added, 99 removed
+     - -2.360 (own extraction, first)
+     -
+     -
+     -
+     - 0
+     -
+     - eco_function
+   * - eco function 22 and 23 (cones in a box in the empty rows 110 to 240 um west of the changed registers; 23 with held nets closed to repair)
+     - estimate before routing +0.08 ns on the ECO's paths; first routing clean after long antenna rounds; own extraction at ss: -2.476 ns and 527 slew pins (22), -2.694 ns and 505 slew pins (23)
+     - 761 cells added, 99 removed
+     - -2.476 (own extraction, 22)
+     -
+     -
      -
      - 0
      -

@@ -48,19 +48,22 @@ patches in `eco/`, the ECO stage (`make eco-function`) and its sign-off
 configuration (`signoff/pcc_eco.toml`, `make eco-signoff`) are in. On the
 patched RTL the testbench passes and prints `FIGURE cancellation_db 23.18`,
 and coverage and mutants pass. The patch forms `weight s[n'+1] + 4` a
-cycle ahead and maps the blend in a module of its own, and the ECO stage
-places the detector's cones in the nearly empty rows west of the changed
-registers, since routed inside the cluster around `u_det` their nets took
-detours of up to seven times their length. Routed that way (tries eco
-function 17 to 20, runs/eco_function.rst), the ECO meets setup at ss on the
-own extraction, by about 1 ns on its own paths in try 20, where the
-release's +0.10 ns path stays the worst, and its hold sessions pass (+0.052
-and +0.040 ns at ff before repair). Slew is not closed: 54 pins still read
-over 0.5 ns at ss (worst 0.88 ns), because the new routes run longer than
-the estimate that the repair works on. The ECO's closed database, its views
-and its sign-off run do not exist yet, so
-`make eco-signoff` is expected to fail today, and `signoff/pending` lists
-the ECO's open items.
+cycle ahead and maps the blend in a module of its own. The ECO is not
+closed. A sign-off run of the timing, logic, layout and deck checks on try
+eco function 20 read -1.66 ns of setup at func ss on the blend's path, 114
+slew pins over 0.5 ns and 179.77 ps of clock-pin slew at tt on the added
+registers' crowded clock leaf; equivalence, structure, routing, antennas,
+IR drop, DRC, LVS and the gate-level bench passed. It also showed that the
+own extraction had left the blend's nets without parasitics, since the
+SPEF reader did not find cells named two levels below a unit, so the own
+figures of tries 17 to 20 for the blend's paths do not hold. With that
+fixed (tries 21 to 23, runs/eco_function.rst), the routed cones miss setup
+by 2.4 to 3.3 ns at ss on the own extraction, and repair rounds on the
+extraction do not converge, because the routes of the cones' nets take
+detours of up to four times their length that the repair's estimate does
+not see. The ECO's closed database, its views and its sign-off run do not
+exist yet, so `make eco-signoff` is expected to fail today, and
+`signoff/pending` lists the ECO's open items.
 
 Run sign 16, a whole `make signoff THREADS=8` on a clean clone of 379168b
 (181 minutes beside the ECO's runs), rebuilt release 1.1: SIGNOFF PASS with
