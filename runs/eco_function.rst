@@ -484,8 +484,14 @@ inside the box, and several routes are 2.5 to 4 times that
 pF). Where a route follows its pins, the extracted capacitance is about 15%
 above the estimate (``load_slew40157/X``: 0.059 pF estimated, 0.068 pF
 extracted on 182 um). The detours, not the placement alone, make most of
-the 2.5 ns between the estimate and the extraction. The rows of the box
-hold no cells, but the tracks above them were not looked at.
+the 2.5 ns between the estimate and the extraction. They are not the
+release's wiring: in sign 15's final database, wires fill 5% of the met1
+tracks over the box and 1% or less of met2 to met4, and 15 to 18% of met1
+to met3 over the cluster east of it (x 720 to 880 um). The net of
+``u_det/u_blend_q_eco_609/Y`` runs from its driver at (702.9, 1536.8) down
+to y = 1410 um on met3, 100 um south of the box, and back up to its loads
+near (636, 1510). The incremental global route reported no overflow. The
+cause of these detours was not found in this session.
 
 What is left
 ============
@@ -495,8 +501,8 @@ cones miss setup by 2.4 to 3.3 ns at ss and have 170 to 530 slew pins over
 0.5 ns, and repair rounds on the extraction do not converge, because each
 round's new routes take detours that its estimate does not see. Sign-off's
 own run on try 20 agrees (-1.66 ns, 114 slew pins, clock-pin slew 179.77 ps
-at tt). The next step is the router's side: the global route's congestion
-over the cones' box and the cluster around ``u_det``, and routing the
-ECO's nets with that known (layer ranges or guides for the long nets, or a
-box whose tracks are free). The own extraction of tries 17 to 20 left the
+at tt). The next step is the router's side: why the global route sends
+the cones' nets round the box with free tracks above it (its guides for
+those nets, the layer adjustments and the power grid's straps over the
+box), and then routing the ECO's nets along their pins. The own extraction of tries 17 to 20 left the
 blend's nets out, so their figures for the blend's paths do not hold.
