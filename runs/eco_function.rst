@@ -490,8 +490,19 @@ tracks over the box and 1% or less of met2 to met4, and 15 to 18% of met1
 to met3 over the cluster east of it (x 720 to 880 um). The net of
 ``u_det/u_blend_q_eco_609/Y`` runs from its driver at (702.9, 1536.8) down
 to y = 1410 um on met3, 100 um south of the box, and back up to its loads
-near (636, 1510). The incremental global route reported no overflow. The
-cause of these detours was not found in this session.
+near (636, 1510). The incremental global route reported no overflow.
+
+A fresh incremental global route of that one net on try 22's routed
+database (its wire removed, the release's layer adjustments set) gave the
+same guides: met4 down to y = 1407.6 um, met3 along it from x = 627.9 to
+759.0 um, and met4 up again. The demand is the ECO's own. After its first
+routing, wires fill 29% of the met1 tracks over the box, 49% of met2, 47%
+of met3 and 51% of met4 (the release alone: 5%, 0%, 1%, 0%), which with
+the layer adjustments and the met4 straps leaves the global router little
+room there. The cones' nets run 50 to 176 um between pins, far more than
+the adders and multiplexers of the blend need: the neighbour averaging and
+legalization that place the cones spread connected cells apart, and the
+wiring that this makes is what the routes then detour around.
 
 What is left
 ============
@@ -501,8 +512,8 @@ cones miss setup by 2.4 to 3.3 ns at ss and have 170 to 530 slew pins over
 0.5 ns, and repair rounds on the extraction do not converge, because each
 round's new routes take detours that its estimate does not see. Sign-off's
 own run on try 20 agrees (-1.66 ns, 114 slew pins, clock-pin slew 179.77 ps
-at tt). The next step is the router's side: why the global route sends
-the cones' nets round the box with free tracks above it (its guides for
-those nets, the layer adjustments and the power grid's straps over the
-box), and then routing the ECO's nets along their pins. The own extraction of tries 17 to 20 left the
+at tt). The next step is the cones' placement: place them with the global
+placer inside the box, with every other cell fixed, before legalization,
+so that connected cells sit together and the cones' nets are short enough
+to route along their pins. The own extraction of tries 17 to 20 left the
 blend's nets out, so their figures for the blend's paths do not hold.

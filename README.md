@@ -61,7 +61,9 @@ fixed (tries 21 to 23, runs/eco_function.rst), the routed cones miss setup
 by 2.4 to 3.3 ns at ss on the own extraction, and repair rounds on the
 extraction do not converge, because the routes of the cones' nets take
 detours of up to four times their length that the repair's estimate does
-not see. The ECO's closed database, its views and its sign-off run do not
+not see. The detours come from the cones' own wiring: their placement
+leaves connected cells 50 to 176 um apart, and their wires then fill half
+of the tracks over the region that holds them. The ECO's closed database, its views and its sign-off run do not
 exist yet, so `make eco-signoff` is expected to fail today, and
 `signoff/pending` lists the ECO's open items.
 
