@@ -495,15 +495,16 @@ eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     cones, the dead gates of the old cones, dead copies and
                     their antenna diodes removed; the new cells placed at
                     the mean of their neighbours over 40 passes, the leaf
-                    buffers beside their drivers, the cones of ``u_det`` in
-                    an inclusive region in the empty rows 110 to 240 um west
-                    of the changed registers, where they settle over 40
-                    more passes held to it; the added registers clocked
+                    buffers beside their drivers, the cones of ``u_det``
+                    moved into a region in the empty rows 110 to 240 um
+                    west of the changed registers and placed from there by
+                    the global placer with every other cell fixed (density
+                    0.6, two sites of padding); the added registers clocked
                     from the leaf of the nearest register on their clock
                     and stitched into its scan chain after it, their scan
                     pins fed through buffers of their own, legalized with
                     two sites of padding and every other cell locked, the
-                    rest improved by detailed placement; design and setup
+                    then improved by detailed placement; design and setup
                     repair on the placed estimate with the release's cells
                     and nets held by dont_touch, legalized again with one
                     free site beside each new or resized cell, setup and

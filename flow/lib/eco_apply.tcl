@@ -640,27 +640,6 @@ namespace eval eco {
     return $region
   }
 
-  # The cells of a region move to the mean of their neighbours, as in
-  # place_added, each pass held to the region's box.
-  proc settle {region box passes} {
-    lassign $box x0 y0 x1 y1
-    set members [$region getRegionInsts]
-    for {set pass 0} {$pass < $passes} {incr pass} {
-      set moves {}
-      foreach inst $members {
-        set points [neighbours $inst]
-        if {![llength $points]} continue
-        lassign [mean $points] x y
-        set x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
-        set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
-        lappend moves $inst [list $x $y]
-      }
-      foreach {inst location} $moves {
-        $inst setLocation {*}$location
-      }
-    }
-  }
-
   # Every cell and net of the release is held against repair but the
   # added cells, the changed registers, the scan successors of the added
   # registers and the new nets, so the repair

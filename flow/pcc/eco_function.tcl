@@ -66,22 +66,38 @@ foreach inst $eco::redriven {
 }
 
 # A box from 10 to 210 um west of the changed registers still left the
-# cones at its east side, in rows at 70 to 90% cell area (x 680 to 880
-# um), since each cell went to the nearest point of the box. Legalization and the placement
-# improvement spread them over 190 um of height and 184 of them out of the
-# box, and on the extraction the blend's path read -2.36 ns against -0.32
-# ns on the estimate (try eco function 21). The rows west of x 680 um held
-# taps alone. The box now lies there, from 240 to 110 um west of the
-# changed registers and 60 um above and below them, and the cells settle
-# inside it by the averaging of place_added, held to the box.
+# cones at its east side, in rows at 70 to 90% cell area, and on the
+# extraction the blend's path read -2.36 ns against -0.32 ns on the
+# estimate (try eco function 21). Moved into the empty rows further west
+# (try eco function 22), the cones did no better: the neighbour averaging
+# piles connected cells onto the same points, and legalization then spread
+# them, from 26,069 to 71,200 um of wire between pins on the cones' 739
+# nets. Their own wires filled half of the tracks over the box, and the
+# router took them round it. The global placer, with every other cell
+# fixed, gives 28,447 um after legalization. It does not keep to the box.
 set reach [expr {round(130.0 * $dbu)}]
 set east [expr {[tcl::mathfunc::min {*}$xs] - round(110.0 * $dbu)}]
 set margin [expr {round(60.0 * $dbu)}]
 set cone_box [list [expr {$east - $reach}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
   $east [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set cone_region [eco::gather u_det $cone_box]
-eco::settle $cone_region $cone_box 40
-puts "eco function: [llength [$cone_region getRegionInsts]] cells of u_det gathered in $cone_box"
+set cones [$cone_region getRegionInsts]
+puts "eco function: [llength $cones] cells of u_det gathered in $cone_box"
+set moving {}
+foreach inst $cones {
+  dict set moving $inst 1
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+global_placement -skip_initial_place -density 0.6 -pad_left 2 -pad_right 2 -skip_io
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
 eco::join_registers
 puts "eco function: scan chains joined at: [join $eco::stitched {; }]"
 puts "eco function: [eco::buffer_scan_pins] release nets drive scan pins of added registers through a buffer"
@@ -103,7 +119,7 @@ dict for {name state} $cells_before {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
-foreach inst [concat $seated [$cone_region getRegionInsts]] {
+foreach inst $seated {
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
