@@ -503,8 +503,8 @@ eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     from the leaf of the nearest register on their clock
                     and stitched into its scan chain after it, their scan
                     pins fed through buffers of their own, legalized with
-                    two sites of padding and every other cell locked, the
-                    then improved by detailed placement; design and setup
+                    two sites of padding and every other cell locked, then
+                    improved by detailed placement; design and setup
                     repair on the placed estimate with the release's cells
                     and nets held by dont_touch, legalized again with one
                     free site beside each new or resized cell, setup and
