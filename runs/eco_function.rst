@@ -512,8 +512,12 @@ cones miss setup by 2.4 to 3.3 ns at ss and have 170 to 530 slew pins over
 0.5 ns, and repair rounds on the extraction do not converge, because each
 round's new routes take detours that its estimate does not see. Sign-off's
 own run on try 20 agrees (-1.66 ns, 114 slew pins, clock-pin slew 179.77 ps
-at tt). The next step is the cones' placement: place them with the global
-placer inside the box, with every other cell fixed, before legalization,
-so that connected cells sit together and the cones' nets are short enough
-to route along their pins. The own extraction of tries 17 to 20 left the
+at tt). A probe on the same edits (its script not kept as flow) measured the
+cones' 739 nets between pins: 25,521 um where the cells were moved into
+the box, 26,069 um after the averaging held to the box, and 71,200 um
+after legalization, against 26,535 um from the global placer with every
+other cell fixed (density 0.6, two sites of padding) and 28,447 um once
+that was legalized. The averaging piles connected cells onto the same
+points, and legalization scatters the piles. The global placer did not
+keep to the box (x from 722 to 1,177 um). The own extraction of tries 17 to 20 left the
 blend's nets out, so their figures for the blend's paths do not hold.
