@@ -504,6 +504,35 @@ the adders and multiplexers of the blend need: the neighbour averaging and
 legalization that place the cones spread connected cells apart, and the
 wiring that this makes is what the routes then detour around.
 
+Try eco function 24
+===================
+
+The flow of commit 2957401 on a clean clone with sign 15's release build
+copied in, ``make eco-function eco-handoff THREADS=4`` (the ECO stage took
+2,747 s). The cones of ``u_det`` are moved into the box and then placed by
+the global placer with every other cell fixed::
+
+   [INFO GPL-1002] Placed Cell Area             8555.4875
+   eco function: extraction 0, worst setup 0.095 ns, 5 slew and 0 capacitance pins over
+   eco function: extraction 1, worst setup 0.095 ns, 7 slew and 0 capacitance pins over
+   eco function: extraction 2, worst setup 0.095 ns, 0 slew and 0 capacitance pins over
+   eco final hold: shift at ff, worst hold 0.052 ns
+   eco final hold: func at ff, worst hold 0.038 ns
+
+The first routing took 1,021 nets (new and changed) and ended clean after
+one antenna round of 7 nets. On its extraction the ten worst setup paths
+at ss were all the release's own (+0.10 to +0.13 ns), and five pins on
+three of the ECO's nets were over 0.5 ns. Two repair rounds routed 120 and
+47 nets again, and the third extraction met setup, slew and capacitance.
+The shift session at ff needed no repair; the func session repaired hold
+on 12 nets. The added registers took one clock leaf past 21 sinks, and it
+was copied with its clkbuf_1.
+
+Against the release's final database, the ECO adds 897 cells and removes
+95: 651 cells of the cones, 33 registers, 74 leaf buffers, 23 buffers on
+the added registers' scan pins, 3 isolating buffers, 2 clock buffers, 105
+repair buffers and 6 hold buffers. Its views went to ``views/eco/``.
+
 What is left
 ============
 
