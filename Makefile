@@ -409,7 +409,8 @@ eco-own-checks: $(ECO_BUILD)/final.gds
 	DATABASE=$(RELEASE_BUILD)/floorplan.odb FINAL=$(ECO_BUILD)/final.odb FLOW_REPORT= OUT=$(ECO_CHECKS) BUILD=$(ECO_BUILD) \
 	  $(OWN_OPENROAD) -log $(ECO_BUILD)/logs/check_utilization.log scripts/check_utilization.tcl || status=1; \
 	(cd $(ECO_BUILD)/src && OUT=$(abspath $(ECO_CHECKS))/loop_latency python3 scripts/loop_latency.py) || status=1; \
-	(cd $(ECO_BUILD)/src && NETLIST=$(abspath $(ECO_BUILD))/final.v OUT=$(abspath $(ECO_CHECKS))/loop_latency python3 scripts/loop_latency.py) || status=1; \
+	mkdir -p $(ECO_BUILD)/src/netlist && cp $(ECO_BUILD)/final.v $(ECO_BUILD)/src/netlist/final.v; \
+	(cd $(ECO_BUILD)/src && NETLIST=netlist/final.v OUT=$(abspath $(ECO_CHECKS))/loop_latency python3 scripts/loop_latency.py) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO_BUILD)/final.v --out $(ECO_CHECKS)/scan || status=1; \
 	(cd $(ECO_BUILD)/src && python3 scripts/four_state.py --out $(abspath $(ECO_CHECKS))/four_state) || status=1; \
 	exit $$status
