@@ -432,10 +432,12 @@ These come from the specification:
 
 * The timing detector of release 1.1 takes the sample two after the
   previous symbol instant as the midpoint, so its zero lies up to 0.08
-  symbol early on the echo, and the workload's cancellation is 21.1 dB. The
-  functional ECO of release 1.2, not made yet, blends the midpoint towards
-  the sample before it (specification, sections Detectors and Known
-  limitations).
+  symbol early on the echo, and the workload's cancellation is 21.1 dB.
+  Release 1.2, a functional ECO on the database of 1.1, blends the midpoint
+  towards the sample before it and gives 23.2 dB (specification, sections
+  Detectors and Known limitations). Its views are under ``views/eco/``, its
+  ports, pins and outline are those of 1.1 (the frozen check of its
+  sign-off), and its longest scan chain holds 631 flops.
 * The lock flags compare single-symbol errors with a threshold, so they
   separate a converged loop from a pulling one only coarsely.
 * The timing loop corrects fractions of a symbol and never whole symbols.

@@ -2,6 +2,88 @@
 Releases
 ========
 
+Release 1.2
+===========
+
+Release 1.2 changes the timing detector's midpoint (specification, sections
+Detectors and Known limitations) as a functional ECO on the final database
+of release 1.1. It is made from try eco function 24: ``make eco-function
+eco-handoff THREADS=4`` on a clean clone of commit 2957401, with the build
+of run sign 15 copied in as the release's build, so the release's stages
+stayed current and only the ECO's ran. It is **signed off**: ``signoff run
+signoff/pcc_eco.toml -j 8 --record`` on that build, at commit 86ca380,
+ended::
+
+   SIGNOFF PASS pcc_eco: 32 passed; not applicable: levels, record
+
+and ``make eco-own-checks`` passed at commit 57ddfa6. The views of the
+ECO's database are under ``views/eco/`` (the rebuilt check found them
+equal), and the run's figures are the ``pcc_eco`` rows of
+``runs/signoff.csv``. The database of release 1.1 is unchanged, and ``make
+signoff`` still rebuilds it (run sign 16).
+
+The first ``make eco-signoff`` on that build failed rebuilt, slack,
+electrical and clocks only because nothing failed under the ECO's four
+pending rows any more, passed every other check that it reached, and was
+stopped. The rows were removed, and the sign-off command and ``make
+eco-own-checks`` were then run on their own. The first run of the own
+checks stopped on the carrier loop latency check of the ECO's netlist,
+which reads only netlists inside the patched sources' tree; the Makefile
+now copies the netlist there first, and the second run passed.
+
+Cancellation at EQ_TAPS 2, from the model, and on the workload from the
+bench (``FIGURE cancellation_db``, the goal of ``signoff/pcc_eco.toml``):
+
+================ ============ ============
+Scenario         1.1 (dB)     1.2 (dB)
+================ ============ ============
+acquire          20.98        22.41
+drift            19.36        23.73
+gaps             15.26        19.92
+workload         21.13        23.18
+================ ============ ============
+
+The loop-frozen scenarios do not use the timing detector and are unchanged.
+The bench passes on the patched RTL and on the ECO's final netlist
+(gatesim, 18 of 18 items), and each of its four workload runs on the final
+netlist (three random starts and all ones) prints ``FIGURE cancellation_db
+23.18``. The rtl check holds that netlist to the patched RTL
+(93 of 93 outputs proved; 4,688 of 4,909 registers' next states proved and
+the rest over 64 random runs of 20,000 cycles).
+
+The ECO adds 897 cells and removes 95 of the release's: 651 cells of the
+changed registers' cones, 33 registers, 74 buffers between the release's
+nets and the cones, 23 on the added registers' scan pins, 3 isolating
+buffers, 2 clock buffers, 105 repair buffers and 6 hold buffers. Its first
+routing took 1,021 nets, two repair rounds 120 and 47, and the hold session
+12. The layout has no spare cells, so the new cells sit in free sites and
+the ECO routes on met1 to met4, the release's signal layers.
+
+================================= ================ ================
+Figure (ss unless named)          1.1 (sign 15)    1.2 (try 24)
+================================= ================ ================
+setup, func ss                    +0.102 ns        +0.096 ns
+hold, worst (shift ff)            +0.052 ns        +0.052 ns
+slew pins over 0.5 ns             none, worst      none, worst
+                                  0.481 ns         0.481 ns
+clock-pin slew at tt              104.85 ps        113.11 ps
+insertion, clk_smp / half / sym   3.485 / 3.382 /  3.486 / 3.382 /
+                                  3.374 ns         3.374 ns
+clk_smp skew                      0.555 ns         0.555 ns
+crossing spread, func / shift     0.465 / 0.473 ns 0.464 / 0.474 ns
+cell area                         641,017 um2      648,297 um2
+power at the workload, tt         111.9 mW         112.6 mW
+longest scan chain                598 flops        631 flops
+================================= ================ ================
+
+The worst setup path of 1.2 is the release's own
+(``u_interp/phase_3[1]_reg`` to ``u_interp/product_i[0][16]_reg``), and the
+ECO's paths are not among the ten worst on its extraction. The clock-pin
+slew at tt is the added ``u_det/blend_base_i[4]_reg``'s. The 33 added
+registers join the scan chain of their nearest register, so chain 5 holds
+631 flops against 598 on the others, and a scan load takes 33 more shift
+cycles.
+
 Release 1.1
 ===========
 

@@ -533,20 +533,70 @@ Against the release's final database, the ECO adds 897 cells and removes
 the added registers' scan pins, 3 isolating buffers, 2 clock buffers, 105
 repair buffers and 6 hold buffers. Its views went to ``views/eco/``.
 
+Sign-off of try eco function 24
+===============================
+
+``make eco-signoff`` on try 24's build at commit 1608c68 wrote the views
+again and ran the sign-off command, which passed every check that it
+reached but failed rebuilt, slack, electrical and clocks on the pending
+rows alone::
+
+   fail pending/*: nothing fails under the pending row pcc_eco:slack: remove the row
+
+It was stopped, the rows went (86ca380), and ``signoff run
+signoff/pcc_eco.toml -j 8 --record`` ran again on the same build (26
+minutes, DRC the longest at 24 minutes)::
+
+   PASS  slack        setup/func/ss_100C_1v60: 0.095713 ns, u_interp/phase_3[1]_reg/Q to u_interp/product_i[0][16]_reg/D
+   PASS  electrical   slew/func/ss_100C_1v60: 0 pins over; worst gen_bank[3].u_sram/u_macro/addr1[0] 0.4806 ns
+   PASS  clocks       slew/func/tt_025C_1v80: 113.11 ps (at most 150), u_det/blend_base_i[4]_reg/CLK
+   PASS  frozen       placement: frozen.except allows 113 changes; clock_tree: 35 changes
+   PASS  goals        bench_cancellation_db 23.18 (at least 23.18)
+   SIGNOFF PASS pcc_eco: 32 passed; not applicable: levels, record
+
+``make eco-own-checks`` beside it failed once::
+
+   FAIL: loop_latency: cannot read the netlist ../../../../../../work/eco24/build/pcc_eco/final.v inside the repository
+
+The latency script reads only netlists inside the tree that it runs in,
+and for the ECO that is the patched sources' copy in ``build/pcc_eco/src``.
+The Makefile copies the final netlist into that tree first (57ddfa6), and
+the second run passed: clock figures at ss and ff in both modes, the
+utilization, 16 cycles of carrier loop latency on the patched RTL and on
+the final netlist, 0 errors in the scan shift of all eight chains, and the
+four-state simulation.
+
+Files written by the router
+===========================
+
+Runs of the ECO left files with odd names in the folder they ran from:
+`` nets with a wire end on a pin at a tile edge, routed again``,
+``sky130_fd_sc_hd__inv_1`` and ``_3044cb5c21560000_p_odb__dbInst``. Each
+holds one congestion violation of the incremental global route::
+
+   violation type: Vertical congestion
+           srcs: net:u_apb/_3534__ab_net
+           comment: capacity:0 usage:1 overflow:1
+
+They are the congestion report that ``route_changes`` asks of
+``global_route -end_incremental``, written under a name that is the text of
+some other Tcl value of the session (a ``puts`` message, a master name, an
+object handle), so the file name that the command keeps is not the one
+that it was given. The report's own path under ``reports/`` was never
+written. This is seen in OpenROAD 26Q2 and was not worked round, since
+``flow/lib/routed.tcl`` belongs to the release's flow; the files are not
+part of the build and are deleted by hand.
+
 What is left
 ============
 
-The ECO is not closed. With every net of the ECO extracted, the routed
-cones miss setup by 2.4 to 3.3 ns at ss and have 170 to 530 slew pins over
-0.5 ns, and repair rounds on the extraction do not converge, because each
-round's new routes take detours that its estimate does not see. Sign-off's
-own run on try 20 agrees (-1.66 ns, 114 slew pins, clock-pin slew 179.77 ps
-at tt). A probe on the same edits (its script not kept as flow) measured the
-cones' 739 nets between pins: 25,521 um where the cells were moved into
-the box, 26,069 um after the averaging held to the box, and 71,200 um
-after legalization, against 26,535 um from the global placer with every
-other cell fixed (density 0.6, two sites of padding) and 28,447 um once
-that was legalized. The averaging piles connected cells onto the same
-points, and legalization scatters the piles. The global placer did not
-keep to the box (x from 722 to 1,177 um). The own extraction of tries 17 to 20 left the
-blend's nets out, so their figures for the blend's paths do not hold.
+Release 1.2 is signed off. Left open, and not required by its sign-off:
+
+* The 33 added registers join the chain of their nearest register, so one
+  chain holds 631 flops against 598, and the chains are no longer
+  balanced.
+* The detailed routings of tries 22 and 23, on the same placement and
+  flow up to their first routing, did not agree from the first antenna
+  round on (37 nets, then 4 and 2). A rerun of ``make eco-function`` may
+  therefore not give try 24's database byte for byte; this was not run.
+* The congestion report's file name, above.

@@ -692,3 +692,23 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      -
      - eco_function
+   * - eco function 24 (release 1.2: clean clone of 2957401, cones placed by the global placer with every other cell fixed, sign 15's release build)
+     - make eco-function eco-handoff; own extraction at ss: setup +0.095 ns (the release's paths), slew pins 5, 7, then 0 after two repair rounds; hold sessions +0.052 (shift) and +0.038 ns (func) at ff before repair
+     - 897 cells added, 95 removed
+     - +0.095 (own extraction)
+     -
+     - +0.038 (func ff, before repair)
+     -
+     - 0
+     -
+     - eco_function
+   * - eco sign 1 (signoff run signoff/pcc_eco.toml -j 8 --record at 86ca380 on try 24's build; make eco-own-checks at 57ddfa6)
+     - SIGNOFF PASS pcc_eco (32 passed; levels, record n/a); own checks all pass; release 1.2
+     - 48,489 (synthesis)
+     - +0.096 (func ss)
+     - 0.000
+     - +0.052 (shift ff)
+     - 0 (router)
+     - 0
+     - 648,297
+     - eco_function

@@ -39,33 +39,30 @@ from 3.104 to 3.374 ns and clk_half fell from 3.433 to 3.382 ns, within
 3.5 ns. CI passed in 1,172 s at the last landing, against an aim of 20
 minutes.
 
-Release 1.2 is **not made**. It changes the timing detector's midpoint as a
-functional ECO on the database of 1.1 (specification, sections Detectors
-and Known limitations), which takes the model's workload cancellation at
-EQ_TAPS 2 from 21.13 to 23.18 dB. The specification, the model and its
-tests, the review (doc/design_review.rst, M1 to M6), the RTL and testbench
-patches in `eco/`, the ECO stage (`make eco-function`) and its sign-off
-configuration (`signoff/pcc_eco.toml`, `make eco-signoff`) are in. On the
-patched RTL the testbench passes and prints `FIGURE cancellation_db 23.18`,
-and coverage and mutants pass. The patch forms `weight s[n'+1] + 4` a
-cycle ahead and maps the blend in a module of its own. The ECO is not
-closed. A sign-off run of the timing, logic, layout and deck checks on try
-eco function 20 read -1.66 ns of setup at func ss on the blend's path, 114
-slew pins over 0.5 ns and 179.77 ps of clock-pin slew at tt on the added
-registers' crowded clock leaf; equivalence, structure, routing, antennas,
-IR drop, DRC, LVS and the gate-level bench passed. It also showed that the
-own extraction had left the blend's nets without parasitics, since the
-SPEF reader did not find cells named two levels below a unit, so the own
-figures of tries 17 to 20 for the blend's paths do not hold. With that
-fixed (tries 21 to 23, runs/eco_function.rst), the routed cones miss setup
-by 2.4 to 3.3 ns at ss on the own extraction, and repair rounds on the
-extraction do not converge, because the routes of the cones' nets take
-detours of up to four times their length that the repair's estimate does
-not see. The detours come from the cones' own wiring: their placement
-leaves connected cells 50 to 176 um apart, and their wires then fill half
-of the tracks over the region that holds them. The ECO's closed database, its views and its sign-off run do not
-exist yet, so `make eco-signoff` is expected to fail today, and
-`signoff/pending` lists the ECO's open items.
+Release 1.2 is **signed off**. It changes the timing detector's midpoint as
+a functional ECO on the database of 1.1 (specification, sections Detectors
+and Known limitations), which takes the workload's cancellation at EQ_TAPS
+2 from 21.13 to 23.18 dB. The RTL and testbench changes are patches in
+`eco/`, the ECO stage is `make eco-function`, and its sign-off
+configuration is `signoff/pcc_eco.toml` (`make eco-signoff`). Release 1.2
+is made from try eco function 24, `make eco-function eco-handoff
+THREADS=4` on a clean clone of 2957401 with sign 15's build as the
+release's build. `signoff run signoff/pcc_eco.toml -j 8 --record` on it,
+at 86ca380, ended **SIGNOFF PASS** (32 passed; levels and record have
+nothing to judge), and `make eco-own-checks` passed at 57ddfa6. The ECO
+adds 897 cells and removes 95. Setup is +0.096 ns at func ss on the
+release's own path, hold +0.052 ns, no pin is over 0.5 ns of slew, and the
+clock figures of the own script are those of 1.1 within 1 ps. Its views
+are under `views/eco/`, and doc/release.rst compares it with 1.1. The
+stage places the changed registers' cones with the global placer, every
+other cell fixed; placed by neighbour averaging, their nets had run up to
+three times longer and the routes then missed setup by 2.4 to 3.3 ns
+(runs/eco_function.rst). The own extraction of the earlier tries had left
+the blend's nets without parasitics, since OpenSTA's SPEF reader did not
+find cells named two levels below a unit; the stage now names them one
+level deep and stops if an ECO net is left unannotated. The 33 added
+registers lengthen one scan chain from 598 to 631 flops. `signoff/pending`
+is empty.
 
 Run sign 16, a whole `make signoff THREADS=8` on a clean clone of 379168b
 (181 minutes beside the ECO's runs), rebuilt release 1.1: SIGNOFF PASS with
