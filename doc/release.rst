@@ -22,6 +22,17 @@ equal), and the run's figures are the ``pcc_eco`` rows of
 ``runs/signoff.csv``. The database of release 1.1 is unchanged, and ``make
 signoff`` still rebuilds it (run sign 16).
 
+The release run, ``signoff run signoff/pcc_eco.toml --release -j 6`` on the
+same build at commit ef05044, ended::
+
+   SIGNOFF PASS pcc_eco: 33 passed; not applicable: levels
+
+Its record check found the 19 figures of the ``pcc_eco`` rows of
+``runs/signoff.csv`` again, and its faults check planted the five bad
+inputs of ``signoff/pcc_eco.toml`` (``covered_notch``, ``late_residual``,
+``cut_link``, ``delayed_sram_clock``, ``enable_stuck``), each of which
+failed its script with its message.
+
 The first ``make eco-signoff`` on that build failed rebuilt, slack,
 electrical and clocks only because nothing failed under the ECO's four
 pending rows any more, passed every other check that it reached, and was

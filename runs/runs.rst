@@ -703,7 +703,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      - eco_function
    * - eco sign 1 (signoff run signoff/pcc_eco.toml -j 8 --record at 86ca380 on try 24's build; make eco-own-checks at 57ddfa6)
-     - SIGNOFF PASS pcc_eco (32 passed; levels, record n/a); own checks all pass; release 1.2
+     - SIGNOFF PASS pcc_eco (32 passed; levels, record n/a); own checks all pass; the release run at ef05044 (--release -j 6) SIGNOFF PASS, 33 passed, 5 of 5 faults planted; release 1.2
      - 48,489 (synthesis)
      - +0.096 (func ss)
      - 0.000

@@ -49,7 +49,8 @@ is made from try eco function 24, `make eco-function eco-handoff
 THREADS=4` on a clean clone of 2957401 with sign 15's build as the
 release's build. `signoff run signoff/pcc_eco.toml -j 8 --record` on it,
 at 86ca380, ended **SIGNOFF PASS** (32 passed; levels and record have
-nothing to judge), and `make eco-own-checks` passed at 57ddfa6. The ECO
+nothing to judge), `make eco-own-checks` passed at 57ddfa6, and the
+release run (`--release`) at ef05044 ended SIGNOFF PASS with 33 passed. The ECO
 adds 897 cells and removes 95. Setup is +0.096 ns at func ss on the
 release's own path, hold +0.052 ns, no pin is over 0.5 ns of slew, and the
 clock figures of the own script are those of 1.1 within 1 ps. Its views
