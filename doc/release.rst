@@ -28,7 +28,7 @@ same build at commit ef05044, ended::
    SIGNOFF PASS pcc_eco: 33 passed; not applicable: levels
 
 Its record check passed 21 of 21 items against the ``pcc_eco`` rows of
-``runs/signoff.csv`` again, and its faults check planted the five bad
+``runs/signoff.csv``, and its faults check planted the five bad
 inputs of ``signoff/pcc_eco.toml`` (``covered_notch``, ``late_residual``,
 ``cut_link``, ``delayed_sram_clock``, ``enable_stuck``), each of which
 failed its script with its message.
