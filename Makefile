@@ -1,7 +1,14 @@
 SHELL := /bin/bash
 TOP := pcc
-BUILD ?= build/$(TOP)
-THREADS ?= 6
+
+# Placement and routing differ with the thread count. Release 1.1 was made
+# at 8 threads and the ECO of release 1.2 at 4, so these counts rebuild
+# them exactly. Another THREADS builds the release flow into a folder of
+# its own, and the ECO always runs at its count.
+RELEASE_THREADS := 8
+override ECO_THREADS := 4
+THREADS ?= $(RELEASE_THREADS)
+BUILD ?= build/$(TOP)$(if $(filter $(RELEASE_THREADS),$(THREADS)),,_threads$(THREADS))
 CLOCK_PERIOD_NS := 11.904
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -38,10 +45,12 @@ ci-flow: check-floorplan check-chains
 # Each stage reruns when the content of its inputs changes. A digest file is
 # rewritten only when the digest differs, so its date marks a change of
 # content and a stage that makes identical output stops the chain.
+# make signoff runs two makes side by side on one release folder, so each
+# writes its digest to a file of its own first.
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@ && echo "$@ changed"; fi
 endef
 
 $(BUILD)/digest/views: FORCE
@@ -274,11 +283,23 @@ own-check-faults: $(BUILD)/final.odb $(BUILD)/scan.odb
 	$(call expect_failure,tests/faults/scan_shift/enable_stuck.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/enable_stuck.py --out $(CHECKS)/fault_scan_enable)
 	$(call expect_failure,tests/faults/four_state/pslverr_no_reset.patch,python3 scripts/four_state.py --fault tests/faults/four_state/pslverr_no_reset.patch --out $(CHECKS)/fault_four_state)
 
-# the whole sign-off: every stage to GDS, the command, then the own checks
+# The whole sign-off of both releases: the release flow to GDS, then its
+# views, the command and the own checks beside the ECO's stages, then the
+# ECO's views, the command and its own checks. Every part runs after a
+# failure of another, and any failure fails the target.
 signoff: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(MAKE) --no-print-directory release-signoff > $(BUILD)/logs/release_signoff.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	wait $$release || status=1; \
+	cat $(BUILD)/logs/release_signoff.log; \
+	exit $$status
+
+.PHONY: release-signoff
+release-signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	signoff run signoff/$(TOP).toml -j 8 --record || status=1; \
+	signoff run signoff/$(TOP).toml -j 8 --record -D build=$(BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -332,8 +353,9 @@ picture-final: $(BUILD)/final.gds
 # Functional ECO on the released final database. The frozen RTL and flow
 # stay as they are; eco/ holds the RTL and test change as patches, which
 # apply to a copy of the sources in the ECO's build folder.
-ECO_BUILD ?= build/$(TOP)_eco
 RELEASE_BUILD ?= $(BUILD)
+ECO_BUILD ?= $(RELEASE_BUILD)_eco
+ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 ECO_COMMON_TCL := $(filter-out $(NPC_PADDING),$(COMMON_TCL))
@@ -361,7 +383,7 @@ $(ECO_BUILD)/digest/synth: FORCE | $(ECO_BUILD)/design.json $(ECO_BUILD)/views/d
 	$(call digest,$(SYNTH_TCL) $(ECO_BUILD)/design.json $(ECO_RTL) $(ECO_BUILD)/views/done,$(CLOCK_PERIOD_NS))
 
 $(ECO_BUILD)/synth.v: $(ECO_BUILD)/digest/synth
-	BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL)" /usr/bin/time -f 'eco synth %e s' -o $(ECO_BUILD)/logs/synth.time \
+	BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) RTL_FILES="$(ECO_RTL)" /usr/bin/time -f 'eco synth %e s' -o $(ECO_BUILD)/logs/synth.time \
 	  $(YOSYS) -l $(ECO_BUILD)/logs/synth.log -c flow/synth.tcl
 
 # edits: the changed registers' cones, from flat netlists of both syntheses
@@ -381,17 +403,17 @@ $(ECO_BUILD)/digest/eco_function: FORCE | $(ECO_BUILD)/eco_edits.tcl $(RELEASE_B
 
 $(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/digest/eco_function
 	BUILD=$(RELEASE_BUILD) ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f 'eco function %e s' -o $(ECO_BUILD)/logs/eco_function.time \
-	  $(OPENROAD) -log $(ECO_BUILD)/logs/eco_function.log flow/pcc/eco_function.tcl > /dev/null
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_function.log flow/pcc/eco_function.tcl > /dev/null
 	@for session in $(ECO_HOLD); do \
 	  IFS=: read mode source target <<< "$$session"; \
 	  echo "eco hold, $$mode at ff"; \
 	  BUILD=$(ECO_BUILD) MODE=$$mode SOURCE=$$source TARGET=$$target \
-	    $(OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_$$mode.log flow/pcc/eco_final_hold.tcl > /dev/null || exit 1; \
+	    $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_$$mode.log flow/pcc/eco_final_hold.tcl > /dev/null || exit 1; \
 	done
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco_final.odb $(ECO_COMMON_TCL) flow/pcc/finish.tcl
 	BUILD=$(ECO_BUILD) /usr/bin/time -f 'eco finish %e s' -o $(ECO_BUILD)/logs/final.time \
-	  $(OPENROAD) -log $(ECO_BUILD)/logs/final.log flow/pcc/finish.tcl > /dev/null
+	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/final.log flow/pcc/finish.tcl > /dev/null
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 	$(call stream_gds,$(ECO_BUILD))
@@ -415,10 +437,10 @@ eco-own-checks: $(ECO_BUILD)/final.gds
 	(cd $(ECO_BUILD)/src && python3 scripts/four_state.py --out $(abspath $(ECO_CHECKS))/four_state) || status=1; \
 	exit $$status
 
-# the ECO's sign-off, after the release's make signoff
+# the ECO's stages and sign-off, on the release's database
 eco-signoff: $(ECO_BUILD)/final.gds
 	@status=0; \
 	$(MAKE) --no-print-directory eco-handoff || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j 8 --record || status=1; \
+	signoff run signoff/$(TOP)_eco.toml -j 8 --record -D build=$(ECO_BUILD) -D release=$(RELEASE_BUILD) || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status

@@ -227,6 +227,10 @@ namespace eval eco {
     return ""
   }
 
+  proc by_name {a b} {
+    string compare [$a getName] [$b getName]
+  }
+
   proc left_of {a b} {
     expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
   }
@@ -298,8 +302,15 @@ namespace eval eco {
       dict set cones $inst 1
     }
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+    # A handle names its object's address, and addresses change from run
+    # to run, so the nets are taken in the order of their names.
+    set by_name {}
+    foreach net [dict values $leaves] {
+      dict set by_name [$net getName] $net
+    }
     set index 0
-    foreach net [lsort -unique [dict values $leaves]] {
+    foreach name [lsort [dict keys $by_name]] {
+      set net [dict get $by_name $name]
       set moved {}
       foreach iterm [$net getITerms] {
         if {[dict exists $cones [$iterm getInst]]} {
@@ -566,7 +577,7 @@ namespace eval eco {
       dict set nets $net 1
     }
     set resized {}
-    foreach inst [lsort -unique $redriven] {
+    foreach inst [lsort -unique -command eco::by_name $redriven] {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*__s?dfx?[a-z]*_)1$} $master -> stem]} continue
       set output [$inst findITerm Q]
