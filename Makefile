@@ -211,25 +211,35 @@ check-chains-fault: $(BUILD)/scan.odb
 
 # checks of every landing: vectors, model, function, flow through global
 # placement and scan stitching, early sign-off on the placed database,
-# floorplan and chain faults
-# CI has the machine to itself. Global placement is most of the flow's
-# time and uses few threads well, so the function checks run beside it,
-# four jobs against the flow's ten threads.
+# floorplan and chain faults, the ECO's patched sources and bench
+# CI has the machine to itself. Placement is most of the flow's time and
+# uses few threads well, so the checks of the sources and the ECO's bench
+# run beside it, four jobs against the flow's ten threads, and the checks
+# of the placed and stitched design run side by side after it. At ten
+# threads the flow builds into a folder of its own.
 CI_THREADS := 10
+CI_BUILD := build/$(TOP)_threads$(CI_THREADS)
+CI_LOGS := $(CI_BUILD)/logs
 ci:
-	python3 scripts/gen_vectors.py --check
-	python3 -m pytest -q tests
-	@mkdir -p $(BUILD)/logs; status=0; \
-	signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function \
-	  > $(BUILD)/logs/signoff_function.log 2>&1 & function=$$!; \
-	$(MAKE) ci-flow THREADS=$(CI_THREADS) || status=1; \
-	wait $$function || status=1; \
-	cat $(BUILD)/logs/signoff_function.log; \
+	@mkdir -p $(CI_LOGS); status=0; \
+	{ python3 scripts/gen_vectors.py --check && \
+	  python3 -m pytest -q tests && \
+	  signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function && \
+	  $(MAKE) --no-print-directory eco-source BUILD=$(CI_BUILD) && \
+	  signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench -D build=$(CI_BUILD)_eco --out $(CI_BUILD)/signoff_eco_function; \
+	} > $(CI_LOGS)/ci_sources.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) || status=1; \
+	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/place.odb -D build=$(CI_BUILD) > $(CI_LOGS)/ci_early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory check-chains-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) > $(CI_LOGS)/ci_chains_fault.log 2>&1 & chains=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) || status=1; \
+	wait $$early || status=1; \
+	cat $(CI_LOGS)/ci_early.log; \
+	wait $$chains || status=1; \
+	cat $(CI_LOGS)/ci_chains_fault.log; \
+	wait $$sources || status=1; \
+	cat $(CI_LOGS)/ci_sources.log; \
+	if [ $$status = 0 ]; then echo "ci: every check passed"; else echo "ci: FAIL"; fi; \
 	exit $$status
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place.odb
-	$(MAKE) check-floorplan-fault check-chains-fault THREADS=$(CI_THREADS)
-	$(MAKE) eco-source
-	signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench --out $(BUILD)/signoff_eco_function
 
 # unit map of the placed database, for the documents
 picture: $(BUILD)/place.odb
