@@ -365,7 +365,7 @@ picture-final: $(BUILD)/final.gds
 # apply to a copy of the sources in the ECO's build folder.
 RELEASE_BUILD ?= $(BUILD)
 ECO_BUILD ?= $(RELEASE_BUILD)_eco
-ECO_OPENROAD := THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS) -exit
+ECO_OPENROAD := env THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THREADS) -exit
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 ECO_COMMON_TCL := $(filter-out $(NPC_PADDING),$(COMMON_TCL))

@@ -227,6 +227,35 @@ namespace eval eco {
     return ""
   }
 
+  # Release cells that the stage removed, resized or moved, and the cells
+  # that it added, against the release's state at its start. The frozen
+  # check's exceptions are written from this list.
+  proc write_changes {cells_before file} {
+    variable block
+    set lines {}
+    dict for {name state} $cells_before {
+      lassign $state master location
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend lines "removed $name $master"
+        continue
+      }
+      set now [[$inst getMaster] getName]
+      if {$now ne $master} {
+        lappend lines "resized $name $now"
+      }
+      if {[$inst getLocation] ne $location} {
+        lappend lines "moved $name $now"
+      }
+    }
+    foreach inst [$block getInsts] {
+      if {![dict exists $cells_before [$inst getName]]} {
+        lappend lines "added [$inst getName] [[$inst getMaster] getName]"
+      }
+    }
+    checks::write_text $file "[join $lines \n]\n"
+  }
+
   proc by_name {a b} {
     string compare [$a getName] [$b getName]
   }

@@ -257,4 +257,5 @@ for {set round 0} {1} {incr round} {
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -format end > $reports/setup_eco_function_routed.txt
+eco::write_changes $cells_before $reports/eco_function_changes.txt
 stage::save $eco_build/eco_function.odb
