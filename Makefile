@@ -431,6 +431,12 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb flow/gds.py
 eco-handoff: $(ECO_BUILD)/final.gds
 	$(call handoff_views,$(ECO_BUILD))
 
+# the frozen check's exceptions from the ECO stage's change list, written
+# into the ECO's sign-off configuration whenever the ECO changes
+.PHONY: eco-frozen
+eco-frozen: $(ECO_BUILD)/final.odb
+	python3 flow/eco_frozen.py --changes $(ECO_BUILD)/reports/eco_function_changes.txt --config signoff/$(TOP)_eco.toml
+
 # own checks on the ECO's database, netlist and patched sources
 eco-own-checks: $(ECO_BUILD)/final.gds
 	@status=0; \

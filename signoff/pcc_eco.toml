@@ -19,8 +19,10 @@ gds = "$build/final.gds"
 [frozen]
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# except list, written by flow/eco_frozen.py from the ECO stage's change list
 except = ["u_det/*", "u_rot/*", "u_interp/*"]
-reason = "the dead gates of the changed registers' old cones go, and the added registers join the clk_smp tree on leaf buffers of their own, in the three units that the patch touches"
+# end of the written except list
+reason = "the dead gates of the changed registers' old cones go, changed registers that drive a cone leaf take the next size, and the added registers join the clk_smp tree, two of them on leaf buffers of their own; the except list names each such cell"
 
 [[goal]]
 figure = "bench_cancellation_db"
