@@ -20,7 +20,159 @@ gds = "$build/final.gds"
 start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list, written by flow/eco_frozen.py from the ECO stage's change list
-except = ["u_det/*", "u_rot/*", "u_interp/*"]
+except = [
+  # removed: dead gates of the changed registers' old cones, swept (95)
+  "u_det/_3250_",
+  "u_det/_3251_",
+  "u_det/_3252_",
+  "u_det/_3254_",
+  "u_det/_3255_",
+  "u_det/_3256_",
+  "u_det/_3257_",
+  "u_det/_3258_",
+  "u_det/_3259_",
+  "u_det/_3260_",
+  "u_det/_3261_",
+  "u_det/_3262_",
+  "u_det/_3263_",
+  "u_det/_3265_",
+  "u_det/_3266_",
+  "u_det/_3267_",
+  "u_det/_3268_",
+  "u_det/_3269_",
+  "u_det/_3406_",
+  "u_det/_3408_",
+  "u_det/_3411_",
+  "u_det/_3413_",
+  "u_det/_3414_",
+  "u_det/_3415_",
+  "u_det/_3416_",
+  "u_det/_3417_",
+  "u_det/_3418_",
+  "u_det/_3419_",
+  "u_det/_3420_",
+  "u_det/_3421_",
+  "u_det/_3422_",
+  "u_det/_3423_",
+  "u_det/_3424_",
+  "u_det/_3425_",
+  "u_det/_3426_",
+  "u_det/_3427_",
+  "u_det/_3428_",
+  "u_det/_3429_",
+  "u_det/_3430_",
+  "u_det/_3431_",
+  "u_det/_3432_",
+  "u_det/_3433_",
+  "u_det/_3434_",
+  "u_det/_3435_",
+  "u_det/_3436_",
+  "u_det/_3437_",
+  "u_det/_3438_",
+  "u_det/_3440_",
+  "u_det/_3441_",
+  "u_det/_3442_",
+  "u_det/_3444_",
+  "u_det/_3446_",
+  "u_det/_3447_",
+  "u_det/_3448_",
+  "u_det/_3449_",
+  "u_det/_3450_",
+  "u_det/_3451_",
+  "u_det/_3452_",
+  "u_det/_3453_",
+  "u_det/_3454_",
+  "u_det/_3455_",
+  "u_det/_3456_",
+  "u_det/_3457_",
+  "u_det/_3458_",
+  "u_det/_3459_",
+  "u_det/_3460_",
+  "u_det/_3461_",
+  "u_det/_3462_",
+  "u_det/_3463_",
+  "u_det/_3464_",
+  "u_det/_3465_",
+  "u_det/_3466_",
+  "u_det/_3467_",
+  "u_det/_3468_",
+  "u_det/_6400_",
+  "u_det/_6401_",
+  "u_det/_6402_",
+  "u_det/_6403_",
+  "u_det/_6404_",
+  "u_det/_6405_",
+  "u_det/_6429_",
+  "u_det/_6430_",
+  "u_det/_6435_",
+  "u_det/_6436_",
+  "u_det/_6437_",
+  "u_det/place32258",
+  "u_det/place32259",
+  "u_det/place32680",
+  "u_det/place32681",
+  "u_det/place32682",
+  "u_det/place33265",
+  "u_det/place33266",
+  "u_det/place35280",
+  "u_det/wire36883",
+  "u_det/wire36884",
+  # moved: changed registers that also drive a cone leaf, one size up, and legalized (18)
+  "u_det/hold_mid_i[0]_reg",
+  "u_det/hold_mid_i[3]_reg",
+  "u_det/hold_mid_i[4]_reg",
+  "u_det/hold_mid_i[9]_reg",
+  "u_det/hold_mid_q[1]_reg",
+  "u_det/hold_mid_q[5]_reg",
+  "u_det/hold_mid_q[6]_reg",
+  "u_det/hold_mid_q[7]_reg",
+  "u_det/stage_s_i[1]_reg",
+  "u_det/stage_s_i[3]_reg",
+  "u_det/stage_s_i[6]_reg",
+  "u_det/stage_s_i[7]_reg",
+  "u_det/stage_s_i[8]_reg",
+  "u_det/stage_s_i[9]_reg",
+  "u_det/stage_s_q[1]_reg",
+  "u_det/stage_s_q[3]_reg",
+  "u_det/stage_s_q[5]_reg",
+  "u_det/stage_s_q[7]_reg",
+  # clock tree: registers that the patch adds, each on the clock leaf of a neighbour (33)
+  "u_det/blend_base_i[0]_reg",
+  "u_det/blend_base_i[10]_reg",
+  "u_det/blend_base_i[11]_reg",
+  "u_det/blend_base_i[12]_reg",
+  "u_det/blend_base_i[1]_reg",
+  "u_det/blend_base_i[2]_reg",
+  "u_det/blend_base_i[3]_reg",
+  "u_det/blend_base_i[4]_reg",
+  "u_det/blend_base_i[5]_reg",
+  "u_det/blend_base_i[6]_reg",
+  "u_det/blend_base_i[7]_reg",
+  "u_det/blend_base_i[8]_reg",
+  "u_det/blend_base_i[9]_reg",
+  "u_det/blend_base_q[0]_reg",
+  "u_det/blend_base_q[10]_reg",
+  "u_det/blend_base_q[11]_reg",
+  "u_det/blend_base_q[12]_reg",
+  "u_det/blend_base_q[1]_reg",
+  "u_det/blend_base_q[2]_reg",
+  "u_det/blend_base_q[3]_reg",
+  "u_det/blend_base_q[4]_reg",
+  "u_det/blend_base_q[5]_reg",
+  "u_det/blend_base_q[6]_reg",
+  "u_det/blend_base_q[7]_reg",
+  "u_det/blend_base_q[8]_reg",
+  "u_det/blend_base_q[9]_reg",
+  "u_det/blend_base_valid_reg",
+  "u_interp/instant_weight[0]_reg",
+  "u_interp/instant_weight[1]_reg",
+  "u_interp/x_weight[0]_reg",
+  "u_interp/x_weight[1]_reg",
+  "u_rot/y_weight[0]_reg",
+  "u_rot/y_weight[1]_reg",
+  # clock tree: copies of a crowded leaf buffer for the added registers (2)
+  "*/eco_clock_leaf_*",
+]
 # end of the written except list
 reason = "the dead gates of the changed registers' old cones go, changed registers that drive a cone leaf take the next size, and the added registers join the clk_smp tree, two of them on leaf buffers of their own; the except list names each such cell"
 
