@@ -435,7 +435,8 @@ These come from the specification:
   symbol early on the echo, and the workload's cancellation is 21.1 dB.
   Release 1.2, a functional ECO on the database of 1.1, blends the midpoint
   towards the sample before it and gives 23.2 dB (specification, sections
-  Detectors and Known limitations). Its views are under ``views/eco/``, its
+  Detectors and Known limitations). The views of release 1.2.1, the same
+  ECO as it rebuilds from the repository, are under ``views/eco/``; its
   ports, pins and outline are those of 1.1 (the frozen check of its
   sign-off), and its longest scan chain holds 631 flops.
 * The lock flags compare single-symbol errors with a threshold, so they

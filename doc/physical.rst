@@ -413,8 +413,11 @@ Flow
 Each stage of the Makefile saves its database under ``build/pcc`` and reruns
 only when the content of its inputs changes. ``make ci-flow`` runs the
 stages through placement and ``make check-floorplan``, ``make signoff``
-every stage to the GDS, the sign-off command and the own checks. OpenROAD
-stages use six threads unless ``THREADS`` says otherwise.
+every stage of both releases to the GDS, the sign-off command and the own
+checks. Placement and routing differ with the thread count, so the counts
+are pinned: the release flow runs at 8 threads, the count that release 1.1
+was made with, and the ECO at 4. Another ``THREADS`` builds the release
+flow into ``build/pcc_threadsN``.
 
 ======================= ===================================================
 Stage                   Steps
@@ -466,8 +469,9 @@ Functional ECO
 Release 1.2 changes the timing detector's midpoint (see the specification,
 section Detectors) on the final database of release 1.1, whose RTL and
 flow stay as they are, so ``make signoff`` still rebuilds it. The change is
-kept as patches in ``eco/``, and ``make eco-signoff`` builds the ECO in
-``build/pcc_eco`` after the release's ``make signoff``:
+kept as patches in ``eco/``, and ``make signoff`` builds the ECO in
+``build/pcc_eco`` once the release's GDS is built (``make eco-signoff``
+alone builds and signs off the ECO on an existing release build):
 
 =================== ===========================================================
 Step                What it does
@@ -489,7 +493,8 @@ eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     created and joined at their leaves, each cell named one
                     level below its unit (``u_det/u_blend_q_eco_N``),
                     each leaf net feeding its cone through a buf_2 of its
-                    own, each a222oi_1 driving its loads through a buf_2,
+                    own (taken in the order of the nets' names, so that
+                    the stage repeats exactly), each a222oi_1 driving its loads through a buf_2,
                     changed registers of the smallest size that drive a
                     leaf upsized, the changed registers driven from the new
                     cones, the dead gates of the old cones, dead copies and
@@ -516,7 +521,9 @@ eco function        ``flow/pcc/eco_function.tcl`` on the release's final
                     the last routes, each routing the nets that it changes
                     again, until setup, slew and capacitance are met there.
                     The stage stops if a net of the ECO's cells has no
-                    extracted parasitics after ``read_spef``
+                    extracted parasitics after ``read_spef``, and lists
+                    the release cells that it removed, resized or moved
+                    and the cells that it added
 hold                ``flow/pcc/eco_final_hold.tcl``, shift then func at ff, as
                     in the release's last ECO
 final, GDS          fill, final database, netlists and GDS, as in the release
@@ -524,9 +531,12 @@ final, GDS          fill, final database, netlists and GDS, as in the release
 
 The ECO's sign-off configuration, ``signoff/pcc_eco.toml``, includes the
 same limits and freezes the ports, pins, outline, placement and clock tree
-of the release's final database, with the three units that the patch
-touches as the exceptions (the frozen check leaves fill and antenna diodes
-out by itself). Its goal is the
+of the release's final database. Its exceptions name 148 cells, written by
+``make eco-frozen`` (``flow/eco_frozen.py``) from the stage's change list:
+the 95 dead gates of the old cones, the 18 upsized registers that
+legalization moved, the 33 added registers and the two clock leaf copies
+(``*/eco_clock_leaf_*``). The frozen check leaves fill and antenna diodes
+out by itself. Its goal is the
 model's workload cancellation on the bench's ``FIGURE cancellation_db``.
 
 Floorplan check

@@ -597,6 +597,9 @@ Release 1.2 is signed off. Left open, and not required by its sign-off:
   balanced.
 * The detailed routings of tries 22 and 23, on the same placement and
   flow up to their first routing, did not agree from the first antenna
-  round on (37 nets, then 4 and 2). A rerun of ``make eco-function`` may
-  therefore not give try 24's database byte for byte; this was not run.
+  round on (37 nets, then 4 and 2). A rebuild did not give try 24's
+  database either. The stage made its leaf buffers in the order of the
+  nets' handle addresses, which change from run to run; it now takes them
+  in name order, and two runs of it give equal databases
+  (runs/eco_repeat.rst). Release 1.2.1 is that rebuilt ECO.
 * The congestion report's file name, above.

@@ -712,3 +712,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 648,297
      - eco_function
+   * - eco function 25 and 26 (make eco-function eco-handoff at 2be5491, leaf nets in name order; two clean clones, each with sign 15's release build, side by side)
+     - ECO to the views; own extraction at ss: setup +0.095 ns, slew pins 7, 5, 2, then 0; hold sessions +0.052 (shift) and +0.048 ns (func) at ff; both runs' databases, netlists, DEF and views equal, the GDS equal but for time stamps
+     - 896 cells added, 95 removed (frozen check)
+     - +0.095 (own extraction)
+     -
+     - +0.048 (func ff, before repair)
+     -
+     - 0
+     -
+     - eco_repeat

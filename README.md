@@ -111,27 +111,37 @@ power and clock arrivals of run sign 15.
 
 The test command is `make ci`. It checks the vectors against their
 generator, runs the model's tests, runs `signoff run signoff/pcc.toml --only
-lock,design,bench,coverage,mutants`, builds the flow through placement and
-scan stitching (`make ci-flow`), traces and shifts the chains on the scan
-netlist, runs `signoff run --early` on the placed database, and holds the
-placed design to the floorplan targets (`make check-floorplan`), with the
-bad-input tests of the floorplan and chain checks. It then builds the
-ECO's patched sources and runs `signoff run signoff/pcc_eco.toml --only
-lock,design,bench` on them.
+lock,design,bench,coverage,mutants`, builds the ECO's patched sources and
+runs `signoff run signoff/pcc_eco.toml --only lock,design,bench` on them,
+all beside the flow through placement and scan stitching (`make ci-flow`,
+10 threads, in `build/pcc_threads10`). The flow traces and shifts the
+chains on the scan netlist and holds the placed design to the floorplan
+targets (`make check-floorplan`). After it, `signoff run --early` on the
+placed database and the bad-input tests of the floorplan and chain checks
+run side by side. `.ci/run` on a clean clone of commit 5266873 (the
+present `make ci`), with `../shared` beside it and an empty HOME, passed in
+1,042 s, while three flow runs of 8, 4 and 4 threads shared the machine;
+before the change, CI took 1,311 to 1,413 s.
 
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and global route |
 | `make scan`, `clock`, `route`, `eco`, `eco-final`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, the last ECO on the clock lines, crossing window and slew with hold after it, final database, GDS |
-| `make signoff` | every stage to the GDS, then the sign-off command and the own checks |
+| `make signoff` | both releases: every stage to the GDS; then the views, the sign-off command and the own checks of 1.1 beside the ECO's stages; then the ECO's views, sign-off command and own checks |
 | `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state; each on its bad input |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, constraints of both modes |
 | `make eco-source`, `eco-synth`, `eco-function` | patched copy of the sources with its vectors, its synthesis, the functional ECO on the release's final database to the GDS, in `build/pcc_eco/` |
-| `make eco-signoff` | after `make signoff`: the ECO's views, `signoff run signoff/pcc_eco.toml`, the own checks on the ECO |
+| `make eco-signoff` | the ECO's stages on the release's database, its views, `signoff run signoff/pcc_eco.toml` and its own checks |
+| `make eco-frozen` | the frozen check's exceptions in `signoff/pcc_eco.toml`, from the ECO stage's change list |
 | `make ci` | the CI checks above |
 
 Every stage saves its database under `build/pcc/` and reruns only when the
-content of its inputs changes. `build/` is not committed. At 8 threads,
+content of its inputs changes. `build/` is not committed. Thread counts are
+pinned, since placement and routing differ with them: the release flow
+runs at 8 threads, as release 1.1 was made, and the ECO at 4. `make
+THREADS=N` with another N builds the release flow into
+`build/pcc_threadsN` (and its ECO into `build/pcc_threadsN_eco`), so it
+never mixes with the release's build. At 8 threads,
 on a machine to itself (run sign 14), synthesis took 34 s, placement
 725 s, the clock stage 318 s, routing 1,031 s, the three ECO rounds 619,
 1,237 and 896 s and the last ECO 951 s, and the whole `make signoff` with
