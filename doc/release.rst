@@ -2,6 +2,87 @@
 Releases
 ========
 
+Release 1.2.1
+=============
+
+Release 1.2.1 is the ECO of release 1.2 as it rebuilds from the
+repository: the same patches in ``eco/``, the same function and the same
+stage, which now makes its leaf buffers in the order of their nets' names
+instead of their handles' addresses (runs/eco_repeat.rst). The database of
+try eco function 24, from which 1.2 is made, cannot be rebuilt from any
+commit, since that order changed from run to run. It is made from run sign
+18, one whole ``make signoff`` with no arguments on a clean clone of
+commit 92623be with ``build/`` linked to an empty folder (13,722 s, 229 minutes, beside run sign 17 and other runs for most of it). That
+run rebuilt release 1.1 and the ECO and ended::
+
+   SIGNOFF PASS pcc: 31 passed; not applicable: frozen, levels, record
+   SIGNOFF PASS pcc_eco: 32 passed; not applicable: levels, record
+
+with every own check of both passing. Its release databases, netlists and DEF files equal
+those of run sign 15, and its ECO databases, netlists, DEF files and views
+those of runs eco function 25, 26 and sign 17, byte for byte (the GDS but
+for its time stamps). It recorded the same figures as sign 17.
+
+Run sign 17 is the same ``make signoff`` on a clean clone of commit
+2be5491, whose checkout was moved to 92623be at 23:49, while the release's
+repair rounds ran. The files that changed between them (the ECO's frozen
+list and views, ``flow/eco_frozen.py`` and an added Makefile target) are
+read only by the ECO's sign-off, which ran after the move. It took 13,554 s
+(226 minutes, beside other runs) and ended as sign 18 did. Its release
+databases equal those of run sign 15 byte for byte, its ECO databases
+those of runs eco function 25 and 26, and the ``pcc`` figures it recorded
+equal sign 15's, so release 1.1 rebuilds. The release run,
+``signoff run signoff/pcc_eco.toml --release -j 6`` on its build at commit
+0c5f104, ended::
+
+   SIGNOFF PASS pcc_eco: 33 passed; not applicable: levels
+
+Its record check passed 21 of 21 items against the ``pcc_eco`` rows of
+``runs/signoff.csv``, and its faults check planted the five bad inputs of
+``signoff/pcc_eco.toml``, each of which failed its script with its
+message.
+
+The views are under ``views/eco/`` and the figures are the ``pcc_eco`` rows
+of ``runs/signoff.csv``. The frozen check names the 148 cells that the ECO
+changes (physical implementation, section Functional ECO) and passed with
+the figures below.
+
+================================= ================ ================
+Figure (ss unless named)          1.2 (try 24)     1.2.1 (sign 18)
+================================= ================ ================
+setup, func ss                    +0.096 ns        +0.095 ns
+hold, worst                       +0.052 ns        +0.048 ns
+                                  (shift ff)       (shift ff)
+slew pins over 0.5 ns             none, worst      none, worst
+                                  0.481 ns         0.481 ns
+clock-pin slew at tt              113.11 ps        113.39 ps
+insertion, clk_smp / half / sym   3.486 / 3.382 /  3.485 / 3.382 /
+                                  3.374 ns         3.374 ns
+clk_smp skew                      0.555 ns         0.554 ns
+crossing spread, func / shift     0.464 / 0.474 ns 0.463 / 0.473 ns
+cell area                         648,297 um2      648,317 um2
+power at the workload, tt         112.6 mW         112.6 mW
+cells added / removed (frozen)    897 / 95         896 / 95
+cells resized / moved (frozen)    41 / 18          41 / 18
+utilization on the L, final       49.22%           49.22%
+longest scan chain                631 flops        631 flops
+workload cancellation             23.18 dB         23.18 dB
+================================= ================ ================
+
+The worst setup path is the release's own (``u_interp/phase_3[1]_reg`` to
+``u_interp/product_i[0][16]_reg``). The worst hold path is the input
+``smp_i[7]`` to ``u_eq/pin_i[7]_reg`` in shift at ff, where 1.2 had the
+release's ``u_hbuf_wr/wp_gray[3]_reg`` to its synchronizer. In the
+Liberty views, four inputs differ by about 1.2 ns at ss (0.58 ns at tt,
+0.40 ns at ff): ``smp_i[7]``,
+``smp_i[5]``, ``smp_q[4]`` and ``smp_q[1]`` read 0.0072 pF and a hold
+constraint of 2.33 ns at ss (``smp_i[7]``, rise), as in release 1.1 and as
+the other sample inputs do, where 1.2 gave them 0.0046 pF and 1.22 ns.
+Every other timing entry moves by at most 0.008 ns. The LEF and the constraints
+are unchanged.
+Release 1.2 stays as committed at 0087e58 with its views, and its record
+is kept below.
+
 Release 1.2
 ===========
 

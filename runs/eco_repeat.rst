@@ -100,10 +100,24 @@ build passed 7 of 7 items, with placement allowing 113 changes and the
 clock tree 35. The 23 upsized registers that kept their places are not
 listed, since the check counts only places and the clock tree.
 
+Whole runs
+==========
+
+Run sign 17 ran ``make signoff`` with no arguments on a clean clone of
+2be5491 (moved to 92623be during the release's repair rounds, before any
+step that reads the files that changed), and run sign 18 on a clean clone
+of 92623be, each with ``build/`` linked to an empty folder. In both, every
+release database, netlist and DEF equals sign 15's, and every ECO
+database, netlist, DEF and view equals run 25's (the GDS but for its time
+stamps). Both ended SIGNOFF PASS at ``pcc`` (31 passed) and ``pcc_eco`` (32
+passed), with every own check passing. The ``pcc`` figures that they
+recorded equal sign 15's.
+
 Left open
 =========
 
-* Run 25's own figures above come from the stage's own extraction; the
-  sign-off figures of 1.2.1 come from the whole run (doc/release.rst).
-* The change list covers the ``eco_function`` session; the two hold
+* The change list covers the ``eco_function`` session. The two hold
   sessions after it are held to the frozen check by the command alone.
+* OpenROAD still writes the incremental global route's congestion report
+  under stray names in the working folder (runs/eco_function.rst), in
+  these runs too, one of them a handle (``_b8eb7a037b550000_p_odb__dbInst``).

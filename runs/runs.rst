@@ -722,3 +722,23 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      -
      - eco_repeat
+   * - sign 17 (make signoff, no arguments, on a clean clone of 2be5491 moved to 92623be during the release's repair rounds, empty build folder)
+     - whole make signoff of both releases in 13,554 s: SIGNOFF PASS pcc (31 passed) and pcc_eco (32 passed); own checks of both pass; release databases equal sign 15's, ECO databases equal those of eco function 25 and 26; release run of pcc_eco at 0c5f104 SIGNOFF PASS (33 passed, record 21 of 21, faults 5 of 5)
+     - 48,489 (ECO synthesis)
+     - +0.095 (func ss)
+     - 0.000
+     - +0.048 (shift ff)
+     - 0 (router)
+     - 0
+     - 648,317
+     - eco_repeat
+   * - sign 18 (release 1.2.1: make signoff, no arguments, on a clean clone of 92623be, empty build folder)
+     - whole make signoff of both releases in 13,722 s: SIGNOFF PASS pcc (31 passed) and pcc_eco (32 passed); own checks of both pass; release databases equal sign 15's, ECO databases and views equal those of eco function 25, 26 and sign 17; recorded figures equal sign 17's
+     - 48,489 (ECO synthesis)
+     - +0.095 (func ss)
+     - 0.000
+     - +0.048 (shift ff)
+     - 0 (router)
+     - 0
+     - 648,317
+     - eco_repeat

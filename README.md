@@ -36,8 +36,7 @@ skew from 0.614 to 0.555 ns and the crossing spread from 0.611 and 0.612
 ns (func, shift) to 0.465 and 0.473 ns at ss. Setup went from +0.069 to
 +0.102 ns and hold from +0.032 to +0.052 ns; the clk_sym insertion rose
 from 3.104 to 3.374 ns and clk_half fell from 3.433 to 3.382 ns, within
-3.5 ns. CI passed in 1,172 s at the last landing, against an aim of 20
-minutes.
+3.5 ns.
 
 Release 1.2 is **signed off**. It changes the timing detector's midpoint as
 a functional ECO on the database of 1.1 (specification, sections Detectors
@@ -50,7 +49,8 @@ THREADS=4` on a clean clone of 2957401 with sign 15's build as the
 release's build. `signoff run signoff/pcc_eco.toml -j 8 --record` on it,
 at 86ca380, ended **SIGNOFF PASS** (32 passed; levels and record have
 nothing to judge), `make eco-own-checks` passed at 57ddfa6, and the
-release run (`--release`) at ef05044 ended SIGNOFF PASS with 33 passed. The ECO
+release run (`--release`) at ef05044 ended SIGNOFF PASS with 33 passed.
+Its database cannot be rebuilt, so release 1.2.1 below replaces it. The ECO
 adds 897 cells and removes 95. Setup is +0.096 ns at func ss on the
 release's own path, hold +0.052 ns, no pin is over 0.5 ns of slew, and the
 clock figures of the own script are those of 1.1 within 1 ps. Its views
@@ -62,13 +62,31 @@ three times longer and the routes then missed setup by 2.4 to 3.3 ns
 the blend's nets without parasitics, since OpenSTA's SPEF reader did not
 find cells named two levels below a unit; the stage now names them one
 level deep and stops if an ECO net is left unannotated. The 33 added
-registers lengthen one scan chain from 598 to 631 flops. `signoff/pending`
-is empty.
+registers lengthen one scan chain from 598 to 631 flops.
 
-Run sign 16, a whole `make signoff THREADS=8` on a clean clone of 379168b
-(181 minutes beside the ECO's runs), rebuilt release 1.1: SIGNOFF PASS with
-31 checks passed, every own check passing, and its 25 databases, netlists
-and DEF files equal to those of sign 15 byte for byte.
+Release 1.2.1 is **signed off**. It is the same ECO as it rebuilds from the
+repository. A rebuild of 2ac3ddb gave release 1.1 again but not 1.2,
+because the ECO stage made its leaf buffers in the order of the nets'
+handle addresses, which change from run to run. The stage now takes them
+in name order, and two runs of it on sign 15's database gave equal
+databases, netlists and views (runs/eco_repeat.rst). Release 1.2.1 is made
+from run sign 18, one whole `make signoff` with no arguments on a clean
+clone of commit 92623be with `build/` linked to an empty folder
+(229 minutes), which rebuilt both releases and ended **SIGNOFF PASS** at
+`pcc` (31 passed) and at `pcc_eco` (32 passed), with every own check of
+both passing. Its release databases equal sign 15's and its ECO databases
+and views those of the two stage runs and of sign 17, byte for byte. Setup is +0.095 ns, hold +0.048 ns (shift ff, an input
+path), cancellation 23.18 dB, and the frozen check names the 148 cells
+that the ECO changes instead of three whole units. Its views replace
+those of 1.2 under `views/eco/`, and the figures are the `pcc_eco` rows of
+`runs/signoff.csv`. The release run (`--release`) on the build of run sign 17, whose databases equal sign 18's, ended SIGNOFF PASS with 33 passed.
+doc/release.rst compares 1.2.1 with 1.2. `signoff/pending` is empty.
+
+Runs sign 16 (`make signoff THREADS=8` on a clean clone of 379168b, 181
+minutes) and sign 17 (the present `make signoff`, 226 minutes, both beside
+other runs) rebuilt release 1.1: SIGNOFF PASS with 31 checks passed, every
+own check passing, and its databases, netlists and DEF files equal to
+those of sign 15 byte for byte.
 
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
