@@ -136,10 +136,13 @@ all beside the flow through placement and scan stitching (`make ci-flow`,
 chains on the scan netlist and holds the placed design to the floorplan
 targets (`make check-floorplan`). After it, `signoff run --early` on the
 placed database and the bad-input tests of the floorplan and chain checks
-run side by side. `.ci/run` on a clean clone of commit 5266873 (the
-present `make ci`), with `../shared` beside it and an empty HOME, passed in
-1,042 s, while three flow runs of 8, 4 and 4 threads shared the machine;
-before the change, CI took 1,311 to 1,413 s.
+run side by side. `.ci/run` on clean clones with `../shared` beside them
+and an empty HOME passed in 1,042 s at commit 5266873 (beside three flow
+runs), 1,492 s at 0c5f104 (beside two sign-off runs) and 1,439 s at
+44070cc (the machine to itself). The aim of 20 minutes is therefore not
+met. Placement at 10 threads took 811, 1,124 and 1,156 s of those runs, and
+everything else about 230 to 290 s; why placement alone took longest was
+not found. Before the change, CI took 1,311 to 1,413 s.
 
 | Target | What it does |
 | --- | --- |
