@@ -78,8 +78,12 @@ $(NPC_PADDING): $(BUILD)/synth.v flow/npc_pairs.py
 	mkdir -p $(@D)
 	python3 flow/npc_pairs.py $(SKY130_REF)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $< $@
 
+# CONGESTION=0 leaves out the placement's global route, which only reports
+CONGESTION ?= 1
+export CONGESTION
+
 $(BUILD)/digest/place: FORCE $(NPC_PADDING) | $(BUILD)/floorplan.odb
-	$(call digest,$(PLACE_TCL) constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(BUILD)/floorplan.odb)
+	$(call digest,$(PLACE_TCL) constraints/$(TOP)_func.sdc /opt/signoff/sdc.tcl $(BUILD)/floorplan.odb,congestion $(CONGESTION))
 
 $(BUILD)/place.odb: $(BUILD)/digest/place
 	/usr/bin/time -f 'place %e s' -o $(BUILD)/logs/place.time $(OPENROAD) -log $(BUILD)/logs/place.log flow/pcc/place.tcl
@@ -214,9 +218,11 @@ check-chains-fault: $(BUILD)/scan.odb
 # floorplan and chain faults, the ECO's patched sources and bench
 # CI has the machine to itself. Placement is most of the flow's time and
 # uses few threads well, so the checks of the sources and the ECO's bench
-# run beside it, four jobs against the flow's ten threads, and the checks
-# of the placed and stitched design run side by side after it. At ten
-# threads the flow builds into a folder of its own.
+# run beside it, four jobs against the flow's ten threads. The early
+# sign-off starts once the design is placed, beside scan stitching and the
+# checks of the placed and stitched design. CI leaves out the placement's
+# global route, which only reports congestion. At ten threads the flow
+# builds into a folder of its own.
 CI_THREADS := 10
 CI_BUILD := build/$(TOP)_threads$(CI_THREADS)
 CI_LOGS := $(CI_BUILD)/logs
@@ -228,10 +234,11 @@ ci:
 	  $(MAKE) --no-print-directory eco-source BUILD=$(CI_BUILD) && \
 	  signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench -D build=$(CI_BUILD)_eco --out $(CI_BUILD)/signoff_eco_function; \
 	} > $(CI_LOGS)/ci_sources.log 2>&1 & sources=$$!; \
-	$(MAKE) --no-print-directory ci-flow THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) || status=1; \
+	$(MAKE) --no-print-directory place THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
 	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/place.odb -D build=$(CI_BUILD) > $(CI_LOGS)/ci_early.log 2>&1 & early=$$!; \
-	$(MAKE) --no-print-directory check-chains-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) > $(CI_LOGS)/ci_chains_fault.log 2>&1 & chains=$$!; \
-	$(MAKE) --no-print-directory check-floorplan-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) || status=1; \
+	$(MAKE) --no-print-directory -j 2 ci-flow THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
+	$(MAKE) --no-print-directory check-chains-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 > $(CI_LOGS)/ci_chains_fault.log 2>&1 & chains=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
 	wait $$early || status=1; \
 	cat $(CI_LOGS)/ci_early.log; \
 	wait $$chains || status=1; \

@@ -47,8 +47,12 @@ checks::supplies {VDD VSS}
 write_db $build/place_legal.odb
 
 # global route for congestion
-tee -file $reports/global_route.txt "global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt"
-estimate_parasitics -global_routing
+# CI skips it (CONGESTION=0) and times the placement estimate instead. The
+# route stage routes again from the placed cells, so nothing later reads it.
+if {![info exists ::env(CONGESTION)] || $::env(CONGESTION)} {
+  tee -file $reports/global_route.txt "global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt"
+  estimate_parasitics -global_routing
+}
 
 reports::timing $reports/timing.txt
 reports::utilization $reports/utilization.txt
