@@ -219,8 +219,8 @@ check-chains-fault: $(BUILD)/scan.odb
 # CI has the machine to itself. Placement is most of the flow's time and
 # uses few threads well, so the checks of the sources and the ECO's bench
 # run beside it, four jobs against the flow's ten threads. The early
-# sign-off starts once the design is placed, beside scan stitching and the
-# checks of the placed and stitched design. CI leaves out the placement's
+# sign-off and the floorplan faults start once the design is placed, beside
+# scan stitching and the checks of the placed and stitched design. CI leaves out the placement's
 # global route, which only reports congestion. At ten threads the flow
 # builds into a folder of its own.
 CI_THREADS := 10
@@ -236,13 +236,14 @@ ci:
 	} > $(CI_LOGS)/ci_sources.log 2>&1 & sources=$$!; \
 	$(MAKE) --no-print-directory place THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
 	signoff run signoff/$(TOP).toml --early $(CI_BUILD)/place.odb -D build=$(CI_BUILD) > $(CI_LOGS)/ci_early.log 2>&1 & early=$$!; \
+	$(MAKE) --no-print-directory check-floorplan-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 > $(CI_LOGS)/ci_floorplan_fault.log 2>&1 & floorplan=$$!; \
 	$(MAKE) --no-print-directory -j 2 ci-flow THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
-	$(MAKE) --no-print-directory check-chains-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 > $(CI_LOGS)/ci_chains_fault.log 2>&1 & chains=$$!; \
-	$(MAKE) --no-print-directory check-floorplan-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 || status=1; \
+	$(MAKE) --no-print-directory check-chains-fault THREADS=$(CI_THREADS) BUILD=$(CI_BUILD) CONGESTION=0 > $(CI_LOGS)/ci_chains_fault.log 2>&1 || status=1; \
+	cat $(CI_LOGS)/ci_chains_fault.log; \
+	wait $$floorplan || status=1; \
+	cat $(CI_LOGS)/ci_floorplan_fault.log; \
 	wait $$early || status=1; \
 	cat $(CI_LOGS)/ci_early.log; \
-	wait $$chains || status=1; \
-	cat $(CI_LOGS)/ci_chains_fault.log; \
 	wait $$sources || status=1; \
 	cat $(CI_LOGS)/ci_sources.log; \
 	if [ $$status = 0 ]; then echo "ci: every check passed"; else echo "ci: FAIL"; fi; \
