@@ -244,17 +244,29 @@ tree builder runs:
   the rest, each with a clkbuf_16 beside the pin, so that leaf buffers of
   the channel's registers are no longer placed above the band. A clkbuf_16
   beside the pclk pin takes the APB registers off the port.
-* The clock gate of the equalizer weights hangs on the clk_smp branch net,
-  not on a quadrant leaf, since its registers lie one tree below it.
+* The clk_smp clock gates (equalizer weights, configuration, snapshot and
+  debug word) hang on the clk_smp branch net, not on a quadrant leaf,
+  since their registers lie one tree below them. The shadows' gate takes
+  pclk from a clkbuf_16 of its own beside the pin, beside the buffer that
+  takes the other APB registers.
 * The tree builder then builds a tree below each quadrant and region
   buffer and below the clock gate, with clusters of up to 16 sinks within
   70 um. This keeps a leaf net near 80 fF, about 0.1 ns of transition at
   tt against the 0.15 ns limit.
+* The builder takes clkbuf_16 for nearly every buffer, though a leaf drives
+  25 to 60 fF. From the leaves up, each buffer that it made takes the
+  smallest of clkbuf_4, clkbuf_8 and clkbuf_16 whose loads see at most
+  0.18 ns of transition at ss on the estimate, which read about 0.12 ns at
+  tt on the extracted trees of run sign 18. A clkbuf_16 leaf draws about
+  twice the power of a clkbuf_8, and the smaller leaves load the level
+  above less, so the insertion does not rise.
 * clkbuf_4 delays ahead of a quadrant's buffer bring its mean arrival up to
   the latest quadrant of its clock as first built. Delays ahead of the
   branch buffer bring the mean clk_smp arrival at ss to within 0.1 ns of
-  the mean of ``clk_half`` and ``clk_sym``, and delays ahead of the clock
-  gate bring its registers up to the clk_smp mean.
+  the mean of ``clk_half`` and ``clk_sym``, and delays ahead of each clk_smp
+  clock gate bring its registers up to the clk_smp mean. The shadows and
+  the other pclk registers are brought to within 0.1 ns of each other by
+  delays ahead of whichever tree is early.
 * Delay cells on each test mux's clk_smp leg match the divider's
   clock-to-output, so that with test_mode high each divided tree starts within
   0.15 ns of its functional arrival (R8).

@@ -89,6 +89,36 @@ any edge, because it takes the value from before the common edge in silicon
 and in a zero-delay simulation alike. With these rules a zero-delay simulation
 agrees with the silicon at every crossing, and the bench asserts it.
 
+Clock gates
+-----------
+
+Registers that hold for most edges take a gated clock from
+``pcc_clk_gate``. A gate passes the rising edges of its clock at which its
+enable is high, and every edge while ``scan_en`` is high, so scan shift
+clocks every register. The four APB gates also pass every edge while their
+domain's reset is asserted. A gated register loads exactly where its
+ungated form loaded, so a gate changes no function.
+
+============== ======== ====================================== ============================================
+Gate           Clock    Enable                                 Registers
+============== ======== ====================================== ============================================
+shadow_gate    pclk     an APB write is taken: a shadow write,  the shadows ``CTRL`` to ``LOCK``,
+                        or a ``CTRL`` or ``CMD`` write          ``MAP0..15``, ``TAP0..3``, ``DBG_ADDR`` and
+                        launched to the core                    the slip bits of ``CMD``
+config_gate    clk_smp  the configuration loads (a ``CTRL``     the configuration registers (``cfg_*``) and
+                        request, in phase 0 or 2)               the tap start values
+snapshot_gate  clk_smp  a snapshot is taken (a ``STATUS`` read  the snapshot behind ``STATUS`` to ``PSMP``
+                        request)
+debug_gate     clk_smp  the debug word is captured or refused  the word behind ``DBG_DATA`` and its
+                                                               refusal flag
+weight_gate    clk_smp  an equalizer weight update, or the      the tap accumulators ``W_t``
+                        canceller not running
+============== ======== ====================================== ============================================
+
+The gated trees are balanced to the other registers of their clock in the
+clock stage, and the crossing window and skew limits hold for gated and
+ungated registers alike.
+
 Resets
 ======
 

@@ -364,6 +364,7 @@ module pcc
     .rst_smp_n      (rst_smp_n),
     .apb_rst_smp_n  (apb_rst_smp_n),
     .smp_phase      (smp_phase),
+    .scan_en        (scan_en),
     .paddr          (paddr),
     .psel           (psel),
     .penable        (penable),

@@ -6,6 +6,7 @@ module pcc_apb (
   input  logic         rst_smp_n,
   input  logic         apb_rst_smp_n,
   input  logic [1:0]   smp_phase,
+  input  logic         scan_en,
   input  logic [11:0]  paddr,
   input  logic         psel,
   input  logic         penable,
@@ -172,6 +173,11 @@ module pcc_apb (
   logic [23:0]            snapshot_psmp;
   logic [31:0]            status_word;
 
+  logic                   shadow_clk;
+  logic                   config_clk;
+  logic                   snapshot_clk;
+  logic                   debug_clk;
+
   // address decode
   assign aligned = paddr[1:0] == 2'd0;
   assign sel_ctrl = paddr == ADDR_CTRL;
@@ -242,7 +248,18 @@ module pcc_apb (
   assign acknowledged = acknowledge_delay[1] == request;
 
   // shadows
-  always_ff @(posedge pclk or negedge rst_apb_n) begin
+  // The shadows take pclk only on a write. Each still loads on its own
+  // select, since one gate serves them all. Every gate also passes the
+  // edges of its domain's reset, so that a simulation that holds the reset
+  // from time zero, with no falling edge, still sets the reset values.
+  pcc_clk_gate shadow_gate (
+    .clk         (pclk),
+    .enable      (write_enable | ~rst_apb_n),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge rst_apb_n) begin
     if (!rst_apb_n) begin
       ctrl <= 4'd0;
       delay <= 16'd0;
@@ -256,7 +273,7 @@ module pcc_apb (
       tap <= TAP_RESET;
       debug_address <= 12'd0;
       slip <= 2'd0;
-    end else if (write_enable) begin
+    end else begin
       if (sel_ctrl) begin
         ctrl <= pwdata[3:0];
       end
@@ -420,7 +437,14 @@ module pcc_apb (
   end
 
   // configuration
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+  pcc_clk_gate config_gate (
+    .clk         (clk_smp),
+    .enable      (load_config | ~rst_smp_n),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       cfg_enable <= 1'b0;
       cfg_freeze <= 1'b0;
@@ -440,7 +464,7 @@ module pcc_apb (
       cfg_thr_c <= 16'd0;
       cfg_map <= '0;
       tap_config <= TAP_RESET;
-    end else if (load_config) begin
+    end else begin
       cfg_enable <= ctrl[0];
       cfg_freeze <= ctrl[1];
       cfg_tloop <= ctrl[2];
@@ -476,7 +500,14 @@ module pcc_apb (
   end
 
   // status snapshot
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+  pcc_clk_gate snapshot_gate (
+    .clk         (clk_smp),
+    .enable      (take_snapshot | ~rst_smp_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       snapshot_flags <= 9'd0;
       snapshot_pointers <= 32'd0;
@@ -485,7 +516,7 @@ module pcc_apb (
       snapshot_cinteg <= 32'd0;
       snapshot_pres <= 24'd0;
       snapshot_psmp <= 24'd0;
-    end else if (take_snapshot) begin
+    end else begin
       snapshot_flags <= {buf_err, run, st_clock, st_tlock,
                          st_tx_in_reset, st_full, st_tx_reset, st_overflow, st_underflow};
       snapshot_pointers <= {st_rp, st_written};
@@ -544,21 +575,22 @@ module pcc_apb (
     end
   end
 
-  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+  // The debug word takes clk_smp only on a capture or a refusal. A refusal
+  // alone clears it.
+  pcc_clk_gate debug_gate (
+    .clk         (clk_smp),
+    .enable      (capture_debug | refuse_debug | ~rst_smp_n),
+    .test_enable (scan_en),
+    .gated_clk   (debug_clk)
+  );
+
+  always_ff @(posedge debug_clk or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       debug_word <= 32'd0;
       debug_refused <= 1'b0;
     end else begin
-      if (capture_debug) begin
-        debug_word <= dbg_data;
-      end else if (refuse_debug) begin
-        debug_word <= 32'd0;
-      end
-      if (refuse_debug) begin
-        debug_refused <= 1'b1;
-      end else if (capture_debug) begin
-        debug_refused <= 1'b0;
-      end
+      debug_word <= capture_debug ? dbg_data : 32'd0;
+      debug_refused <= refuse_debug;
     end
   end
 

@@ -15,6 +15,12 @@ synth = "$build/synth.v"
 odb = "$build/$stage.odb"
 gds = "$build/$stage.gds"
 
+# logic power at tt on the workload, 15% below release 1.1's 47.9 mW
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 40.7
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 

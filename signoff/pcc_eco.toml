@@ -180,6 +180,12 @@ reason = "the dead gates of the changed registers' old cones go, changed registe
 figure = "bench_cancellation_db"
 min = 23.18
 
+# logic power at tt on the workload, 15% below release 1.2's 48.6 mW
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 41.3
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 

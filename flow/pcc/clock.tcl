@@ -210,8 +210,26 @@ set pclk_buffer [tree::add_buffer $trunk_master clk_pclk_port [$pclk_term getNet
 tree::move_loads [lmap term [tree::loads [$pclk_term getNet]] {expr {[$term getInst] eq $pclk_buffer ? [continue] : $term}}] \
   [tree::output_net $pclk_buffer]
 
+# pclk gates
+# The shadows' gate takes pclk from a clkbuf_16 of its own beside the pin,
+# so that its registers hang one tree below the gate, as the other APB
+# registers hang one tree below the port buffer.
+set pclk_gates {}
+foreach term [tree::loads [tree::output_net $pclk_buffer]] {
+  if {[string match *sdlclkp* [[[$term getInst] getMaster] getName]]} {
+    lappend pclk_gates $term
+  }
+}
+set pclk_gate_buffers {}
+if {[llength $pclk_gates]} {
+  set pclk_gate_buffer [tree::add_buffer $trunk_master clk_pclk_gates [$pclk_term getNet] \
+    [expr {[$pclk_box xMin] / double($dbu) + 15.0}] [expr {[$pclk_box yMax] / double($dbu) + 8.0}]]
+  tree::move_loads $pclk_gates [tree::output_net $pclk_gate_buffer]
+  lappend pclk_gate_buffers $pclk_gate_buffer
+}
+
 set region_nets [concat $quadrant_nets [dict get $divided_nets clk_half] [dict get $divided_nets clk_sym] $tx_nets]
-set region_buffers [concat [lmap net $region_nets {[tree::driver $net] getInst}] $pclk_buffer]
+set region_buffers [concat [lmap net $region_nets {[tree::driver $net] getInst}] $pclk_buffer $pclk_gate_buffers]
 stage::connect_supplies
 set_dont_touch [get_cells [lmap inst [concat $trunk $branch $region_buffers] {$inst getName}]]
 estimate_parasitics -placement
@@ -419,6 +437,45 @@ checks::read_constraints $sdc $reports/sdc_read_clock_built.txt
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
+# leaf buffer sizes
+# The builder takes clkbuf_16 for nearly every buffer, though a leaf drives
+# 25 to 60 fF, and a clkbuf_16 leaf burns about twice the internal power of
+# a clkbuf_8. Each leaf that it made takes the smallest clkbuf whose sinks
+# see at most leaf_slew ns of transition at ss on this estimate. 0.18 ns at
+# ss read about 0.12 ns at tt on the extracted trees of run sign 18, against
+# the 0.15 ns limit at tt. The levels above keep their size: sized the same
+# way, they slowed the quadrant trees by 0.75 ns.
+set leaf_slew 0.18
+set leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set sized [dict create]
+set pending [lmap name $tree_nets {$block findNet $name}]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach term [tree::loads $net] {
+    set inst [$term getInst]
+    if {![string match clkbuf_* [$inst getName]] || ![string match *clkbuf* [[$inst getMaster] getName]]} continue
+    set loads [tree::loads [tree::output_net $inst]]
+    set inner [lmap load $loads {expr {[string match *clkbuf* [[[$load getInst] getMaster] getName]] ? $load : [continue]}}]
+    if {[llength $inner]} {
+      lappend pending [tree::output_net $inst]
+      continue
+    }
+    set pins [lmap load $loads {get_pins [tree::pin_name $load]}]
+    foreach master $leaf_sizes {
+      replace_cell [$inst getName] $master
+      set worst 0.0
+      foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+      if {$worst <= $leaf_slew} break
+    }
+    dict incr sized [[$inst getMaster] getName]
+  }
+}
+puts "clock: leaf buffers sized by their sinks: $sized"
+estimate_parasitics -placement
+
 set delay_master sky130_fd_sc_hd__clkdlybuf4s25_1
 set branch_delay_master sky130_fd_sc_hd__clkbuf_4
 
@@ -466,6 +523,49 @@ foreach group [list $quadrant_nets [dict get $divided_nets clk_half] [dict get $
   }
 }
 
+# gated branches
+# The tree builder gives a clock gate's branch a tree of its own. On the
+# clk_smp branch it arrives early, and small buffers ahead of the gate bring
+# its registers up to the mean of the quadrant registers, before the branch
+# is aligned to the divided clocks. A pclk gate's registers are brought to
+# within 0.1 ns of the other pclk registers, by buffers ahead of whichever
+# of the two trees is early. pclk has no insertion limit. A gated tree that
+# stays further than gate_window ns from its reference stops the stage.
+set gate_window 0.3
+set pclk_root [tree::output_net $pclk_buffer]
+set quadrant_sinks [concat {*}[lmap net $quadrant_nets {tree::sink_pins $net}]]
+foreach inst [$block getInsts] {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  set sinks [tree::sink_pins [[$inst findITerm GCLK] getNet]]
+  set on_pclk [expr {[[$inst findITerm CLK] getNet] in [lmap buffer $pclk_gate_buffers {tree::output_net $buffer}]}]
+  set reference [expr {$on_pclk ? [tree::sink_pins $pclk_root] : $quadrant_sinks}]
+  for {set step 0} {$step < 8} {incr step} {
+    set mean [tree::mean_arrival $sinks]
+    set target [tree::mean_arrival $reference]
+    puts [format "clock: %s registers at %.3f, ungated registers %.3f" [$inst getName] $mean $target]
+    if {abs($mean - $target) < 0.1 || ($mean > $target && !$on_pclk)} break
+    if {$mean > $target} {
+      set late_input [$pclk_buffer findITerm A]
+      unset_dont_touch [get_cells [$pclk_buffer getName]]
+      lassign [$pclk_buffer getLocation] x y
+      tree::insert_delay $branch_delay_master clk_pclk_delay [$late_input getNet] [list $late_input] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0 * ($step + 1)}]
+      set_dont_touch [get_cells [$pclk_buffer getName]]
+    } else {
+      set gate_clock [$inst findITerm CLK]
+      lassign [$inst getLocation] x y
+      tree::insert_delay $branch_delay_master clk_gate_delay [$gate_clock getNet] [list $gate_clock] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0 * ($step + 1)}]
+    }
+    estimate_parasitics -placement
+  }
+  set mean [tree::mean_arrival $sinks]
+  set target [tree::mean_arrival $reference]
+  if {abs($mean - $target) > $gate_window} {
+    error [format "clock: %s registers at %.3f, %.3f ns from the ungated registers" [$inst getName] $mean [expr {$mean - $target}]]
+  }
+}
+
 # delayed branch
 # Small clock buffers between the centre and the branch buffer bring the
 # mean clk_smp arrival up to the mean of the divided clocks at ss.
@@ -487,26 +587,6 @@ for {set step 0} {$step < 12} {incr step} {
 }
 
 set_dont_touch [get_cells [$branch getName]]
-
-# gated branches
-# The tree builder gives a clock gate's branch a tree of its own, which
-# arrives early. Small buffers ahead of the gate bring its registers up to
-# the mean clk_smp arrival.
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-  set sinks [tree::sink_pins [[$inst findITerm GCLK] getNet]]
-  for {set step 0} {$step < 8} {incr step} {
-    set target [mean_clock_arrival clk_smp ss]
-    set mean [tree::mean_arrival $sinks]
-    puts [format "clock: %s registers at %.3f, clk_smp mean %.3f" [$inst getName] $mean $target]
-    if {$mean > $target - 0.1} break
-    set gate_clock [$inst findITerm CLK]
-    lassign [$inst getLocation] x y
-    tree::insert_delay $branch_delay_master clk_gate_delay [$gate_clock getNet] [list $gate_clock] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 3.0 * ($step + 1)}]
-    estimate_parasitics -placement
-  }
-}
 
 # clk_tx registers down to the write ports
 # The write ports lie up to 2 mm from the write side, so their feeds arrive
@@ -534,8 +614,16 @@ for {set step 0} {$step < 12} {incr step} {
   set loads [lmap term [tree::loads $tx_net] {
     expr {[string match clk_sram_* [[$term getInst] getName]] ? [continue] : $term}
   }]
+  # the region buffers are held by dont_touch, which also bars moving them
+  set held [lmap term $loads {expr {[[$term getInst] isDoNotTouch] ? [$term getInst] : [continue]}}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   set delay [tree::insert_delay $trunk_master clk_tx_delay $tx_net $loads \
     [expr {$tx_x / double($dbu)}] [expr {$tx_y / double($dbu) + 12.0 + 3.0 * $step}]]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   set tx_net [tree::output_net $delay]
   estimate_parasitics -placement
 }

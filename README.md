@@ -131,22 +131,26 @@ The test command is `make ci`. It checks the vectors against their
 generator, runs the model's tests, runs `signoff run signoff/pcc.toml --only
 lock,design,bench,coverage,mutants`, builds the ECO's patched sources and
 runs `signoff run signoff/pcc_eco.toml --only lock,design,bench` on them,
-all beside the flow through placement and scan stitching (`make ci-flow`,
-10 threads, in `build/pcc_threads10`). The flow traces and shifts the
-chains on the scan netlist and holds the placed design to the floorplan
-targets (`make check-floorplan`). After it, `signoff run --early` on the
-placed database and the bad-input tests of the floorplan and chain checks
-run side by side. `.ci/run` on clean clones with `../shared` beside them
-and an empty HOME passed in 1,042 s at commit 5266873 (beside three flow
-runs), 1,492 s at 0c5f104 (beside two sign-off runs) and 1,439 s at
-44070cc (the machine to itself). The aim of 20 minutes is therefore not
-met. Placement at 10 threads took 811, 1,124 and 1,156 s of those runs, and
-everything else about 230 to 290 s; why placement alone took longest was
-not found. Before the change, CI took 1,311 to 1,413 s.
+all beside the flow through placement (10 threads, in
+`build/pcc_threads10`). CI's placement leaves out the global route that
+only reports congestion (`CONGESTION=0`). Once the design is placed,
+`signoff run --early` on the placed database and the bad-input tests of the
+floorplan check start, beside scan stitching, the floorplan check
+(`make check-floorplan`), the trace and shift of the chains on the scan
+netlist and the bad-input test of that check.
+
+Placement is most of CI's time, and most of it is timing-driven global
+placement, whose two rounds of design repair run on one thread (829 of
+984 s in a timed run of the placement script at 10 threads). `.ci/run` on
+a clean clone of 5014651 with `../shared` beside it and an empty HOME
+passed in 1,062 s, beside two flow runs and a sign-off run (placement
+847 s). Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
+and 44070cc: the same placement log took 811 s in one of them and 1,156 s
+in another, so the machine's speed varies by about a third.
 
 | Target | What it does |
 | --- | --- |
-| `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and global route |
+| `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and a global route for the congestion report |
 | `make scan`, `clock`, `route`, `eco`, `eco-final`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, the last ECO on the clock lines, crossing window and slew with hold after it, final database, GDS |
 | `make signoff` | both releases: every stage to the GDS; then the views, the sign-off command and the own checks of 1.1 beside the ECO's stages; then the ECO's views, sign-off command and own checks |
 | `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state; each on its bad input |
