@@ -34,7 +34,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place scan clock route eco eco-final final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
-.PHONY: handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
+.PHONY: power-estimate handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -248,6 +248,18 @@ ci:
 	cat $(CI_LOGS)/ci_sources.log; \
 	if [ $$status = 0 ]; then echo "ci: every check passed"; else echo "ci: FAIL"; fi; \
 	exit $$status
+
+# power of a stage before routing, on the workload's activity of its own
+# netlist. The power check's activity step simulates that netlist, and the
+# check then stops at extraction on a database without routed wires, so its
+# verdict is not read here. The script fails if no activity was written.
+ESTIMATE_STAGE ?= cts
+power-estimate: $(BUILD)/$(ESTIMATE_STAGE).odb
+	-signoff run signoff/$(TOP).toml --only power -D build=$(BUILD) -D stage=$(ESTIMATE_STAGE) \
+	  --out $(BUILD)/signoff_activity_$(ESTIMATE_STAGE) > $(BUILD)/logs/activity_$(ESTIMATE_STAGE).log 2>&1
+	DATABASE=$(BUILD)/$(ESTIMATE_STAGE).odb ACTIVITY=$(BUILD)/signoff_activity_$(ESTIMATE_STAGE)/activity/activity.tcl \
+	  REPORT=$(BUILD)/reports/power_estimate_$(ESTIMATE_STAGE).txt \
+	  $(OWN_OPENROAD) -log $(BUILD)/logs/power_estimate_$(ESTIMATE_STAGE).log scripts/power_estimate.tcl
 
 # unit map of the placed database, for the documents
 picture: $(BUILD)/place.odb

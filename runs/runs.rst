@@ -742,3 +742,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 648,317
      - eco_repeat
+   * - power 1 (power attempt 1 on the first gated RTL: make clock to the clock tree, leaves sized by their sinks)
+     - clock tree; estimate at tt on the workload's activity: logic 38.27 mW against 47.31 mW on sign 18's clock-tree database; own clock figures on the estimate: clk_smp 3.194 ns, crossing spread 0.529 ns
+     - 44,813 (synthesis; 45,203 in sign 18)
+     - 0.000 (estimate, clk_smp)
+     - 0.000
+     - -1.402 (before hold repair)
+     -
+     -
+     -
+     - power_attempt_1

@@ -1,0 +1,119 @@
+=================================================
+Power attempt 1: APB clock gates and leaf sizes
+=================================================
+
+Release 1.1 draws 111.9 mW at tt on the workload (run sign 18, the power
+check of the sign-off command), of which 64.0 mW is the SRAMs' fixed
+6 mW each. The 47.9 mW of logic splits into the clock network
+(13.24 mW), registers (14.93 mW), combinational cells with buffers
+(19.72 mW) and leakage (0.14 mW). The target is at most 40.7 mW of logic
+at ``pcc`` and 41.3 mW at ``pcc_eco``.
+
+Causes
+======
+
+The power check's instance table of sign 18, with the activity that it
+simulated, gives three causes that a change can reach:
+
+* ``u_apb`` holds 1,343 flip-flops that draw 4.11 mW, nearly all of it on
+  their clock pins. 1,341 of them toggle on fewer than one edge in a
+  thousand: the shadows (pclk) change on writes, and the configuration,
+  snapshot and debug word (clk_smp) on requests. Gating them should save
+  about 3.8 mW of register power and most of the leaf buffers that clock
+  them (about 1 mW).
+* The tree builder made 441 leaf buffers, every one a clkbuf_16, though a
+  leaf net carries 25 to 60 fF (for example 29 fF for nine sinks).
+  Swapped on sign 18's final database, clkbuf_8 leaves gave 61.21 mW of
+  instance power against 63.91 mW, clkbuf_4 leaves 59.87 mW. With clkbuf_8
+  leaves the own clock figures at ss fell from 3.485 to 3.456 ns of
+  clk_smp insertion, since the level above carries smaller inputs. With
+  clkbuf_4 leaves the clock-pin slew at tt rose to 0.265 ns against the
+  0.15 ns limit and the clk_smp skew to 0.648 ns.
+* 11,946 buffers named by the placement's repair draw 6.73 mW, of which
+  1.92 mW is their own internal power. They come from the timing-driven
+  global placement, which repairs the design at an overflow of 0.63 and
+  keeps the result. A probe with ``-keep_resize_below_overflow 0`` took
+  2,596 s to place against 943 s and still inserted 12,570 buffers in its
+  final repair, so this attempt leaves placement as it is.
+
+Changes
+=======
+
+* ``pcc_apb`` takes four clock gates behind ``pcc_clk_gate``
+  (specification, section Clock gates): the shadows on pclk, enabled by a
+  taken write, and the configuration, the snapshot and the debug word on
+  clk_smp, enabled by their load. Each enable also holds while its
+  domain's reset is asserted, so that a simulation that starts in reset
+  sets the reset values. The register loads are unchanged.
+* The clock stage sizes each leaf buffer that the builder made to the
+  smallest clkbuf whose sinks see at most 0.18 ns of transition at ss on
+  the estimate (0.12 ns at tt on sign 18's extraction). The first version
+  sized every level this way and made the quadrant trees 0.75 ns later
+  (clk_smp latest tree 3.867 ns against 3.072 ns), so only the leaves are
+  sized.
+* The shadows' gate takes pclk from a clkbuf_16 of its own beside the pin.
+  The gated trees are balanced before the clk_smp branch is aligned to the
+  divided clocks, against the ungated registers of their clock, and a gated
+  tree left more than 0.3 ns away stops the stage.
+* The clk_tx alignment now lifts the dont_touch of its region buffers while
+  it moves them. The faster clk_tx tree needed that alignment for the first
+  time, and the stage had stopped with ODB-0370.
+
+Clock-tree figures
+==================
+
+Run power 1 is the flow to the clock tree on the gated RTL before the
+reset term was added to the enables. Its power is ``make power-estimate``
+(``scripts/power_estimate.tcl``): the placement estimate of the wires, on
+the activity that the power check's activity step simulated for that
+database's own netlist. The same estimate on sign 18's clock-tree
+database read 47.31 mW, against 47.9 mW from the sign-off check of its
+final database.
+
+==================== ============ ============
+Group, tt (mW)       sign 18      power 1
+==================== ============ ============
+clock network        13.373       8.019
+registers            14.930       11.008
+buffers, inverters   7.488        7.774
+other combinational  11.515       11.472
+logic                47.306       38.273
+==================== ============ ============
+
+The leaves came out as 211 clkbuf_8, 133 clkbuf_4 and 97 clkbuf_16. The
+own clock figures at ss on the estimate, and the setup and hold of the
+stage's report:
+
+==================================== ============ ============
+Clock tree, estimate, ss             sign 18      power 1
+==================================== ============ ============
+clk_smp insertion (latest)           3.228 ns     3.194 ns
+clk_half insertion                   3.312 ns     3.303 ns
+clk_smp skew                         0.413 ns     0.421 ns
+crossing-flop spread (func)          0.433 ns     0.529 ns
+worst setup slack                    -0.090 ns    0.000 ns
+==================================== ============ ============
+
+The crossing spread is over 0.5 ns on this estimate. On sign 18 the last
+ECO stage brought it from its extracted value to 0.465 ns, and that stage
+is unchanged.
+
+Review
+======
+
+A reviewer who had no part in the change read it against the
+requirements and the plan, and ran the released and the gated
+``pcc_apb`` side by side on random APB traffic with random resets in
+Verilator and Icarus (8 seeds, about 1,500 debug reads a run) without a
+mismatch. Its findings were that the gated trees were balanced only after
+the branch alignment and only from below, that the sizing of every level
+slowed the trees, that a simulation held in reset from time zero left the
+gated registers unset, and that the specification's table used names that
+the interface does not have. The changes above answer each of them.
+
+Not yet judged
+==============
+
+The figures of the whole flow, the sign-off command and the own checks on
+this attempt come from run sign 19 (``make signoff`` on a clean clone of
+5d74846).

@@ -91,7 +91,23 @@ those of sign 15 byte for byte.
 The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit. The ECO of release 1.2 leaves it as it is and patches a
-copy.
+copy. Commit 5d74846 adds four clock gates to `pcc_apb`, with the power
+report of sign 18 as its reason (below).
+
+Power recovery for release 1.3 is in progress, and release 1.3 is not
+made. The goal is at most 40.7 mW of logic power (`power_mw -
+macro_power_mw` at tt on the workload) at `pcc` and 41.3 mW at `pcc_eco`,
+against 47.9 and 48.6 mW in 1.1 and 1.2. Attempt 1 (runs/power_attempt_1.rst)
+gates the APB shadows, configuration, snapshot and debug word, and sizes
+the clock tree's leaf buffers by their sinks. On the clock-tree database
+with the workload's activity it reads 38.3 mW of logic against 47.3 mW
+for release 1.1's database on the same estimate (run power 1). Its whole
+run, sign 19, had not ended when these documents were written, so no
+sign-off figure of it is given here. From commit 5d74846 on, `make`
+builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
+commits (b94a9e4 and 92623be), not from the present one. `views/` and
+`views/eco/` still hold the views of those releases, so the rebuilt check
+of both levels fails at this commit and stands in `signoff/pending`.
 
 | Target | Limit | Measured (sign 15) | Source |
 | --- | --- | --- | --- |
