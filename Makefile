@@ -34,7 +34,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place scan clock route eco eco-final final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
-.PHONY: power-estimate handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
+.PHONY: gate-edges gate-edges-fault power-estimate handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -230,6 +230,7 @@ ci:
 	@mkdir -p $(CI_LOGS); status=0; \
 	{ python3 scripts/gen_vectors.py --check && \
 	  python3 -m pytest -q tests && \
+	  $(MAKE) --no-print-directory gate-edges gate-edges-fault BUILD=$(CI_BUILD) && \
 	  signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function && \
 	  $(MAKE) --no-print-directory eco-source BUILD=$(CI_BUILD) && \
 	  signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench -D build=$(CI_BUILD)_eco --out $(CI_BUILD)/signoff_eco_function; \
@@ -290,9 +291,17 @@ scan-shift: $(BUILD)/final.odb
 four-state:
 	python3 scripts/four_state.py --out $(CHECKS)/four_state
 
+# gated registers change only at rising edges of their clock, on the RTL
+gate-edges:
+	OUT=$(CHECKS) python3 scripts/gate_edges.py
+
+gate-edges-fault:
+	@mkdir -p $(BUILD)/logs
+	$(call expect_failure,tests/faults/gate_edges/shadow_clock_inverted.patch,OUT=$(CHECKS) FAULT=tests/faults/gate_edges/shadow_clock_inverted.patch python3 scripts/gate_edges.py)
+
 # every own check on the final database; all run, and any miss fails
 own-checks: $(BUILD)/final.odb
-	@status=0; for check in clock-figures check-utilization loop-latency scan-shift four-state; do \
+	@status=0; for check in clock-figures check-utilization loop-latency scan-shift four-state gate-edges; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -312,6 +321,7 @@ own-check-faults: $(BUILD)/final.odb $(BUILD)/scan.odb
 	$(call expect_failure,tests/faults/scan_shift/cut_link.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/cut_link.py --out $(CHECKS)/fault_scan_cut)
 	$(call expect_failure,tests/faults/scan_shift/enable_stuck.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/enable_stuck.py --out $(CHECKS)/fault_scan_enable)
 	$(call expect_failure,tests/faults/four_state/pslverr_no_reset.patch,python3 scripts/four_state.py --fault tests/faults/four_state/pslverr_no_reset.patch --out $(CHECKS)/fault_four_state)
+	$(call expect_failure,tests/faults/gate_edges/shadow_clock_inverted.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/gate_edges/shadow_clock_inverted.patch python3 scripts/gate_edges.py)
 
 # The whole sign-off of both releases: the release flow to GDS, then its
 # views, the command and the own checks beside the ECO's stages, then the
