@@ -163,9 +163,14 @@ set quadrant_nets [tree::split_regions $branch_net clk_smp_quadrant $trunk_maste
 # clock gates on the branch
 # A gate's registers hang one tree below the gate. Fed from a quadrant's
 # leaf, they were the latest clk_smp sinks by 0.3 ns, so the gate takes the
-# branch net and is delayed up to the mean afterwards.
+# branch net and is delayed up to the mean afterwards. A gate drives the
+# wire to the root of its own tree, which an sdlclkp_1 took 0.72 ns to do
+# in sign 19, and the configuration's tree of 520 registers came out
+# 0.39 ns later than the quadrants, so every gate takes the sdlclkp_4.
 foreach inst [$block getInsts] {
-  if {[string match *sdlclkp* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] in $quadrant_nets} {
+  if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+  replace_cell [$inst getName] sky130_fd_sc_hd__sdlclkp_4
+  if {[[$inst findITerm CLK] getNet] in $quadrant_nets} {
     tree::move_loads [list [$inst findITerm CLK]] $branch_net
   }
 }
