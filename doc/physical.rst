@@ -248,7 +248,8 @@ tree builder runs:
   debug word) hang on the clk_smp branch net, not on a quadrant leaf,
   since their registers lie one tree below them. The shadows' gate takes
   pclk from a clkbuf_16 of its own beside the pin, beside the buffer that
-  takes the other APB registers.
+  takes the other APB registers. Every gate takes the sdlclkp_4, because it
+  drives the wire to the root of its own tree.
 * The tree builder then builds a tree below each quadrant and region
   buffer and below the clock gate, with clusters of up to 16 sinks within
   70 um. This keeps a leaf net near 80 fF, about 0.1 ns of transition at

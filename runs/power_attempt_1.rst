@@ -111,9 +111,29 @@ slowed the trees, that a simulation held in reset from time zero left the
 gated registers unset, and that the specification's table used names that
 the interface does not have. The changes above answer each of them.
 
+Whole runs
+==========
+
+Run sign 19 was ``make signoff`` on a clean clone of 5d74846, with
+``build/`` linked to an empty folder. Its clock stage stopped after
+1,309 s at the new gate window::
+
+  clock: u_apb/config_gate/u_cell registers at 3.400, ungated registers 3.007
+
+The RTL with the reset term in the enables had placed differently from
+power 1. The configuration's 520 registers took four tree levels below
+their gate, against a quadrant buffer and three levels for the ungated
+registers, and the sdlclkp_1 took 0.72 ns to drive the wire to its tree's
+root, where a quadrant's clkbuf_16 took 0.58 ns. The clock stage now gives
+every clock gate the sdlclkp_4 of the same function (commit 67060a2).
+
+Run sign 20 is ``make signoff`` at 67060a2 on the build folder of sign 19.
+Synthesis, placement and scan stitching have the same inputs there, so
+make reran from the clock stage.
+
 Not yet judged
 ==============
 
 The figures of the whole flow, the sign-off command and the own checks on
-this attempt come from run sign 19 (``make signoff`` on a clean clone of
-5d74846).
+this attempt come from run sign 20, which had not ended when this record
+was written.

@@ -752,3 +752,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - power_attempt_1
+   * - sign 19 (make signoff, no arguments, on a clean clone of 5d74846, empty build folder)
+     - stopped in the clock stage after 1,309 s: the configuration's gated registers at 3.400 ns against 3.007 ns for the ungated clk_smp registers, outside the 0.3 ns gate window; every gate now takes the sdlclkp_4
+     - 44,795 (synthesis)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_attempt_1

@@ -101,9 +101,10 @@ against 47.9 and 48.6 mW in 1.1 and 1.2. Attempt 1 (runs/power_attempt_1.rst)
 gates the APB shadows, configuration, snapshot and debug word, and sizes
 the clock tree's leaf buffers by their sinks. On the clock-tree database
 with the workload's activity it reads 38.3 mW of logic against 47.3 mW
-for release 1.1's database on the same estimate (run power 1). Its whole
-run, sign 19, had not ended when these documents were written, so no
-sign-off figure of it is given here. From commit 5d74846 on, `make`
+for release 1.1's database on the same estimate (run power 1). Its first
+whole run, sign 19, stopped in the clock stage at the new limit on a gated
+tree's arrival, and the resumed run, sign 20, had not ended when these
+documents were written, so no sign-off figure of it is given here. From commit 5d74846 on, `make`
 builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
 commits (b94a9e4 and 92623be), not from the present one. `views/` and
 `views/eco/` still hold the views of those releases, so the rebuilt check
