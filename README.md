@@ -154,14 +154,17 @@ only reports congestion (`CONGESTION=0`). Once the design is placed,
 `signoff run --early` on the placed database and the bad-input tests of the
 floorplan check start, beside scan stitching, the floorplan check
 (`make check-floorplan`), the trace and shift of the chains on the scan
-netlist and the bad-input test of that check.
+netlist and the bad-input test of that check. The sources' checks also run
+the clock-gate edge test (`make gate-edges`, tests/gating/README.rst) and
+its bad input.
 
 Placement is most of CI's time, and most of it is timing-driven global
 placement, whose two rounds of design repair run on one thread (829 of
 984 s in a timed run of the placement script at 10 threads). `.ci/run` on
-a clean clone of 5014651 with `../shared` beside it and an empty HOME
-passed in 1,062 s, beside two flow runs and a sign-off run (placement
-847 s). Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
+a clean clone with `../shared` beside it and an empty HOME passed in
+1,062 s at 5014651, beside two flow runs and a sign-off run (placement
+847 s), and in 1,027 s at 67060a2, which adds the clock-gate edge test,
+beside a whole `make signoff` (placement 814 s). Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
 and 44070cc: the same placement log took 811 s in one of them and 1,156 s
 in another, so the machine's speed varies by about a third.
 
@@ -170,11 +173,12 @@ in another, so the machine's speed varies by about a third.
 | `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and a global route for the congestion report |
 | `make scan`, `clock`, `route`, `eco`, `eco-final`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, the last ECO on the clock lines, crossing window and slew with hold after it, final database, GDS |
 | `make signoff` | both releases: every stage to the GDS; then the views, the sign-off command and the own checks of 1.1 beside the ECO's stages; then the ECO's views, sign-off command and own checks |
-| `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state; each on its bad input |
+| `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state, clock-gate edges; each on its bad input |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, constraints of both modes |
 | `make eco-source`, `eco-synth`, `eco-function` | patched copy of the sources with its vectors, its synthesis, the functional ECO on the release's final database to the GDS, in `build/pcc_eco/` |
 | `make eco-signoff` | the ECO's stages on the release's database, its views, `signoff run signoff/pcc_eco.toml` and its own checks |
 | `make eco-frozen` | the frozen check's exceptions in `signoff/pcc_eco.toml`, from the ECO stage's change list |
+| `make power-estimate` | power of a stage before routing (`ESTIMATE_STAGE`, default `cts`) on the workload's activity of its own netlist |
 | `make ci` | the CI checks above |
 
 Every stage saves its database under `build/pcc/` and reruns only when the
