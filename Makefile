@@ -23,8 +23,8 @@ SCAN_TCL := $(COMMON_TCL) flow/pcc/scan.tcl flow/lib/scan.tcl
 CLOCK_TCL := $(COMMON_TCL) flow/pcc/clock.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 HOLD_TCL := $(COMMON_TCL) flow/pcc/hold.tcl
 ROUTE_TCL := $(COMMON_TCL) flow/pcc/route.tcl
-ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl flow/pcc/extract.tcl flow/lib/routed.tcl
-ECO_FINAL_TCL := $(COMMON_TCL) flow/pcc/eco_final.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl flow/lib/routed.tcl flow/lib/clock.tcl flow/lib/scan.tcl
+ECO_TCL := $(COMMON_TCL) flow/pcc/eco.tcl flow/pcc/extract.tcl flow/lib/routed.tcl flow/route_retry.sh
+ECO_FINAL_TCL := $(COMMON_TCL) flow/pcc/eco_final.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl flow/lib/routed.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/route_retry.sh
 FINISH_TCL := $(COMMON_TCL) flow/pcc/finish.tcl
 SKY130_REF := $(PDK_ROOT)/sky130A/libs.ref
 LEF_FILES := $(SKY130_REF)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef,$(SKY130_REF)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
@@ -146,6 +146,7 @@ $(BUILD)/eco.odb: $(BUILD)/digest/eco
 	  echo "eco round $$round, $$source to $$target"; \
 	  ECO_ROUND=$$round ECO_SOURCE=$$source ECO_TARGET=$$target ECO_LAST=$$last \
 	    /usr/bin/time -f "eco round $$round %e s" -o $(BUILD)/logs/eco_$$round.time \
+	    flow/route_retry.sh $(BUILD)/logs/eco_$$round.log \
 	    $(OPENROAD) -log $(BUILD)/logs/eco_$$round.log flow/pcc/eco.tcl > /dev/null || exit 1; \
 	done
 
@@ -157,11 +158,12 @@ $(BUILD)/digest/eco_final: FORCE | $(BUILD)/eco.odb
 ECO_FINAL_HOLD := shift:eco_final_changes:eco_final_shift func:eco_final_shift:eco_final
 
 $(BUILD)/eco_final.odb: $(BUILD)/digest/eco_final
-	/usr/bin/time -f 'eco final %e s' -o $(BUILD)/logs/eco_final.time $(OPENROAD) -log $(BUILD)/logs/eco_final.log flow/pcc/eco_final.tcl > /dev/null
+	/usr/bin/time -f 'eco final %e s' -o $(BUILD)/logs/eco_final.time flow/route_retry.sh $(BUILD)/logs/eco_final.log \
+	  $(OPENROAD) -log $(BUILD)/logs/eco_final.log flow/pcc/eco_final.tcl > /dev/null
 	@for session in $(ECO_FINAL_HOLD); do \
 	  IFS=: read mode source target <<< "$$session"; \
 	  echo "eco final hold, $$mode at ff"; \
-	  MODE=$$mode SOURCE=$$source TARGET=$$target \
+	  MODE=$$mode SOURCE=$$source TARGET=$$target flow/route_retry.sh $(BUILD)/logs/eco_final_hold_$$mode.log \
 	    $(OPENROAD) -log $(BUILD)/logs/eco_final_hold_$$mode.log flow/pcc/eco_final_hold.tcl > /dev/null || exit 1; \
 	done
 
@@ -399,7 +401,7 @@ ECO_OPENROAD := env THREADS=$(ECO_THREADS) openroad -no_init -threads $(ECO_THRE
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_BUILD)/design.json"))["files"]))')
 ECO_COMMON_TCL := $(filter-out $(NPC_PADDING),$(COMMON_TCL))
-ECO_FUNCTION_TCL := $(ECO_COMMON_TCL) flow/pcc/eco_function.tcl flow/lib/eco_apply.tcl flow/lib/routed.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl
+ECO_FUNCTION_TCL := $(ECO_COMMON_TCL) flow/pcc/eco_function.tcl flow/lib/eco_apply.tcl flow/lib/routed.tcl flow/pcc/eco_final_hold.tcl flow/pcc/extract.tcl flow/route_retry.sh
 ECO_HOLD := shift:eco_function:eco_hold_shift func:eco_hold_shift:eco_final
 ECO_CHECKS := $(ECO_BUILD)/checks
 .PHONY: eco-source eco-synth eco-function eco-final eco-handoff eco-signoff eco-own-checks
@@ -443,11 +445,12 @@ $(ECO_BUILD)/digest/eco_function: FORCE | $(ECO_BUILD)/eco_edits.tcl $(RELEASE_B
 
 $(ECO_BUILD)/eco_final.odb: $(ECO_BUILD)/digest/eco_function
 	BUILD=$(RELEASE_BUILD) ECO_BUILD=$(ECO_BUILD) /usr/bin/time -f 'eco function %e s' -o $(ECO_BUILD)/logs/eco_function.time \
+	  flow/route_retry.sh $(ECO_BUILD)/logs/eco_function.log \
 	  $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_function.log flow/pcc/eco_function.tcl > /dev/null
 	@for session in $(ECO_HOLD); do \
 	  IFS=: read mode source target <<< "$$session"; \
 	  echo "eco hold, $$mode at ff"; \
-	  BUILD=$(ECO_BUILD) MODE=$$mode SOURCE=$$source TARGET=$$target \
+	  BUILD=$(ECO_BUILD) MODE=$$mode SOURCE=$$source TARGET=$$target flow/route_retry.sh $(ECO_BUILD)/logs/eco_hold_$$mode.log \
 	    $(ECO_OPENROAD) -log $(ECO_BUILD)/logs/eco_hold_$$mode.log flow/pcc/eco_final_hold.tcl > /dev/null || exit 1; \
 	done
 

@@ -401,6 +401,26 @@ proc route_changes {block pins_before cells_before congestion_report} {
     }
     incr rerouted
   }
+  # Nets of pins on which an earlier run of this session found no access
+  # point (flow/route_retry.sh) are routed again with the changed ones.
+  if {[info exists ::env(REROUTE_PINS)]} {
+    foreach pin [split [string trim $::env(REROUTE_PINS)]] {
+      if {$pin eq ""} continue
+      set inst [$block findInst [file dirname $pin]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "route_changes: no net on the pin $pin"
+      }
+      set net [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "route_changes: [$net getName] of $pin routed again"
+      incr rerouted
+    }
+  }
   global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
   return [list [dict size $moved] $rerouted]
 }
