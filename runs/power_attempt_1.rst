@@ -129,7 +129,27 @@ every clock gate the sdlclkp_4 of the same function (commit 67060a2).
 
 Run sign 20 is ``make signoff`` at 67060a2 on the build folder of sign 19.
 Synthesis, placement and scan stitching have the same inputs there, so
-make reran from the clock stage.
+make reran from the clock stage. The clock-tree database read 38.12 mW of
+logic on the estimate (``make power-estimate``), and setup after the first
+ECO round was -0.231 ns against -0.476 ns in sign 18. The third ECO round
+then stopped in detailed routing, 40% into its first pass::
+
+  [ERROR DRT-1231] Pin u_apb/tap\[6\]_reg/RESET_B does not have access point
+
+Neither that register nor its reset net had changed in the round: the
+register kept its place and its net its wires, but the router tore the net
+up to clear a violation nearby and found no access point for the pin. A
+retry inside the session was tried and does not work, because the error
+ends the OpenROAD process. The round's database before routing, routed
+again with that net's wire removed, went past the point where the route had
+stopped. ``flow/route_retry.sh`` now runs each session that routes a
+changed database again when it stops this way, with the nets of the named
+pins routed again (``REROUTE_PINS``, read in ``flow/lib/routed.tcl``).
+Rounds 0 and 1 had ended without the error, so they are kept, and round 2
+ran again under the wrapper at 05ef05e: its first run stopped on the same
+pin, and the second routed the net again and ended with 0 violations
+(``stage saved build/pcc/eco.odb after 618 s``). ``make signoff`` then went
+on from the last ECO stage.
 
 Not yet judged
 ==============

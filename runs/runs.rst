@@ -762,3 +762,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - power_attempt_1
+   * - sign 20 (make signoff at 67060a2 on sign 19's build folder, from the clock stage; round 2 of the ECO again at 05ef05e under flow/route_retry.sh)
+     - clock-tree estimate 38.12 mW of logic; ECO round 0 setup -0.231 ns (sign 18: -0.476); round 2 stopped twice with DRT-1231 on u_apb/tap[6]_reg/RESET_B, then routed to 0 violations with that net routed again
+     - 44,795 (synthesis)
+     - -0.231 (ECO round 0, own extraction)
+     - -0.952
+     - +0.218
+     -
+     - 0 (round 2)
+     -
+     - power_attempt_1
