@@ -421,7 +421,11 @@ foreach net $signal_nets {
   set master [[$inst getMaster] getName]
   set stronger [expr {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] ? "" : [stronger_master $master $dont_use]}]
   if {$stronger ne ""} {
+    # A cell resized outside the resizer leaves nets that its next
+    # insert_buffer refuses (EST-0104 in sign 20), so the parasitics are
+    # set again.
     replace_cell [$inst getName] $stronger
+    reset_parasitics
     puts "eco final: [$net getName], $master to $stronger"
     incr resized
     continue
