@@ -149,11 +149,55 @@ Rounds 0 and 1 had ended without the error, so they are kept, and round 2
 ran again under the wrapper at 05ef05e: its first run stopped on the same
 pin, and the second routed the net again and ended with 0 violations
 (``stage saved build/pcc/eco.odb after 618 s``). ``make signoff`` then went
-on from the last ECO stage.
+on from the last ECO stage, which stopped after 82 s::
+
+  eco final: u_interp/_05263_, sky130_fd_sc_hd__o21ai_0 to sky130_fd_sc_hd__o21ai_1
+  [ERROR EST-0104] inconsistent parasitics state
+
+The stage resizes a slow net's driver with ``replace_cell``, outside the
+resizer, and the next ``insert_buffer`` (a path repeater on
+``gen_bank[0].u_sram/net38231``) refused to start. In sign 18 no
+``insert_buffer`` followed a resize this way. Setting the parasitics again
+after each resize (estimate, extraction of the unchanged nets, estimate of
+the changed ones, as after the stage's other edits in the database) let the
+stage run to its end: 29 signal nets over 0.48 ns, 20 with repeaters on
+their paths, 4 drivers resized and 5 buffered (commit 9c168aa). That
+session ran as a copy of the stage with the fix and with printouts of each
+net, and its database was kept. The two hold sessions, the final database
+and the GDS then ran as ``make`` runs them, and the GDS was written at
+08:59.
+
+Figures
+=======
+
+The power check of the sign-off command on sign 20's final database
+(``signoff run signoff/pcc.toml --only power,goals``, tt, workload):
+
+==================================== ============ ============
+Group, tt, workload (mW)             sign 18      sign 20
+==================================== ============ ============
+clock network (clock_power_mw)       13.238       7.776
+registers (sequential_power_mw)      14.927       11.008
+combinational, buffers included      19.721       19.796
+leakage                              0.142        0.142
+logic (power_mw - macro_power_mw)    47.886       38.579
+SRAMs (macro_power_mw, est.)         64.022       64.022
+total (power_mw)                     111.908      102.601
+==================================== ============ ============
+
+The logic draws 19.4% less than in release 1.1, within the goal of
+40.7 mW, and the goal item of that run passed. Nearly all of the saving is
+on the clock pins of the gated registers and in the clock network. The
+combinational group did not move, since its buffers were left as the
+placement's repair made them.
 
 Not yet judged
 ==============
 
-The figures of the whole flow, the sign-off command and the own checks on
-this attempt come from run sign 20, which had not ended when this record
-was written.
+The whole sign-off of ``pcc`` on sign 20 (``make release-signoff``) had
+not ended when this record was written, and the ECO of release 1.2 was not
+applied to this database, so ``pcc_eco`` and its goal of 41.3 mW are not
+judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
+folder from the clock stage, ran ECO round 2 and the first session of the
+last ECO stage outside make, under the fixes above, and kept rounds 0 and 1.
+Release 1.3 needs one clean-checkout ``make signoff`` at its commit.

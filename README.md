@@ -99,12 +99,17 @@ made. The goal is at most 40.7 mW of logic power (`power_mw -
 macro_power_mw` at tt on the workload) at `pcc` and 41.3 mW at `pcc_eco`,
 against 47.9 and 48.6 mW in 1.1 and 1.2. Attempt 1 (runs/power_attempt_1.rst)
 gates the APB shadows, configuration, snapshot and debug word, and sizes
-the clock tree's leaf buffers by their sinks. On the clock-tree database
-with the workload's activity it reads 38.3 mW of logic against 47.3 mW
-for release 1.1's database on the same estimate (run power 1). Its first
-whole run, sign 19, stopped in the clock stage at the new limit on a gated
-tree's arrival, and the resumed run, sign 20, had not ended when these
-documents were written, so no sign-off figure of it is given here. From commit 5d74846 on, `make`
+the clock tree's leaf buffers by their sinks. On run sign 20's final
+database the sign-off command's power check reads 38.58 mW of logic and
+102.60 mW in all (sign 18: 47.89 and 111.91 mW): clock network 7.78 mW
+(13.24), registers 11.01 mW (14.93), combinational 19.80 mW (19.72),
+leakage 0.14 mW. Sign 20 is not a clean-checkout run. It resumed the build
+folder of sign 19 (which stopped in the clock stage) from the clock stage,
+and two stages ran outside make after faults that their fixes now handle:
+detailed routing in an ECO round that ended on DRT-1231, and EST-0104 in the
+last ECO stage. Its whole sign-off of `pcc` had not ended when these
+documents were written, and the ECO of release 1.2 has not been applied to
+its database, so `pcc_eco` is not judged. From commit 5d74846 on, `make`
 builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
 commits (b94a9e4 and 92623be), not from the present one. `views/` and
 `views/eco/` still hold the views of those releases, so the rebuilt check
