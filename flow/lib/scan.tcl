@@ -219,11 +219,25 @@ namespace eval scan {
         error "scan: flops on clock $clock, which the chain order does not name"
       }
     }
+    # A lockup latch follows the last flop of a clock, which therefore must
+    # not be a synchronizer's first stage either (sign 20 ended clk_tx on the
+    # first stage of its reset synchronizer once clock gates had moved the
+    # flops).
     set flops {}
     foreach clock $order {
-      if {[dict exists $by_clock $clock]} {
-        lappend flops {*}[serpentine [dict get $by_clock $clock] $strip]
+      if {![dict exists $by_clock $clock]} continue
+      set group [serpentine [dict get $by_clock $clock] $strip]
+      set last [expr {[llength $group] - 1}]
+      set swap $last
+      while {$swap >= 0 && [is_first_stage [lindex $group $swap]]} {
+        incr swap -1
       }
+      if {$swap >= 0 && $swap != $last} {
+        set kept [lindex $group $swap]
+        lset group $swap [lindex $group $last]
+        lset group $last $kept
+      }
+      lappend flops {*}$group
     }
     set total [llength $flops]
     set handle [open $report w]
