@@ -191,13 +191,40 @@ on the clock pins of the gated registers and in the clock network. The
 combinational group did not move, since its buffers were left as the
 placement's repair made them.
 
+Sign-off of pcc on sign 20
+==========================
+
+``make release-signoff`` on sign 20's build (the views, then
+``signoff run signoff/pcc.toml -j 8 --record``, then the own checks) ended
+**SIGNOFF FAIL**: 28 checks passed, crossings and electrical failed, and
+rebuilt is open in ``signoff/pending``. Setup is +0.014 ns and hold
++0.043 ns over both modes and all corners, and the goals passed with
+``logic_power_mw=38.579``. The misses:
+
+* crossings: scan stitching put the first stage of clk_tx's reset
+  synchronizer (``u_clk_rst.u_tx_reset_sync.rst_meta_n_reg``) last before a
+  lockup latch. The clock gates had changed the order of the flops. The
+  stitching now keeps a synchronizer's first stage from the last place of a
+  clock, and on sign 20's placement the latch then follows the second stage
+  (commit 5dfb2c5).
+* electrical: three pins of one net read 0.558 ns of slew at ss
+  (``u_eq/psmp[16]_reg/SCD`` and ``u_eq/_36310_/A2``), against 0.5 ns.
+* own clock figures at func ss on the extraction: clk_smp skew 0.812 ns
+  (``u_apb/cfg_tap[2]_reg`` at 2.493 ns, ``u_loop/tstep[21]_reg`` at
+  3.305 ns), clk_half insertion 3.522 ns and a crossing spread of 0.999 ns
+  (``u_apb/snapshot_pointers[24]_reg`` at 2.522 ns). The configuration's and
+  the snapshot's gated registers arrive about 0.8 ns before the other
+  clk_smp registers, where the clock stage's estimate had the configuration
+  0.13 ns late. The cause is not found yet. The estimate of the gate's own
+  net to its tree's root and the later stages' repair of the gated trees are
+  the first things to read.
+
 Not yet judged
 ==============
 
-The whole sign-off of ``pcc`` on sign 20 (``make release-signoff``) had
-not ended when this record was written, and the ECO of release 1.2 was not
-applied to this database, so ``pcc_eco`` and its goal of 41.3 mW are not
-judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
+The other own checks were still running when this record was written, and
+the ECO of release 1.2 was not applied to this database, so ``pcc_eco`` and
+its goal of 41.3 mW are not judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
 folder from the clock stage, ran ECO round 2 and the first session of the
 last ECO stage outside make, under the fixes above, and kept rounds 0 and 1.
 Release 1.3 needs one clean-checkout ``make signoff`` at its commit.

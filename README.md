@@ -107,9 +107,16 @@ leakage 0.14 mW. Sign 20 is not a clean-checkout run. It resumed the build
 folder of sign 19 (which stopped in the clock stage) from the clock stage,
 and two stages ran outside make after faults that their fixes now handle:
 detailed routing in an ECO round that ended on DRT-1231, and EST-0104 in the
-last ECO stage. Its whole sign-off of `pcc` had not ended when these
-documents were written, and the ECO of release 1.2 has not been applied to
-its database, so `pcc_eco` is not judged. From commit 5d74846 on, `make`
+last ECO stage. Its sign-off of `pcc` (`make release-signoff`) ended
+SIGNOFF FAIL with 28 checks passed: setup +0.014 ns, hold +0.043 ns and the
+power goal met, but the crossings check failed on a scan chain that put a
+reset synchronizer's first stage ahead of a lockup latch (fixed in
+5dfb2c5, not yet rerun), and three pins of one net read 0.558 ns of slew
+at ss. The own clock figures miss too: the gated configuration and
+snapshot registers arrive about 0.8 ns early on the extraction, which puts
+clk_smp skew at 0.812 ns and the crossing spread at 0.999 ns. Each miss
+stands in `signoff/pending`. The ECO of release 1.2 has not been applied
+to this database, so `pcc_eco` is not judged. From commit 5d74846 on, `make`
 builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
 commits (b94a9e4 and 92623be), not from the present one. `views/` and
 `views/eco/` still hold the views of those releases, so the rebuilt check
