@@ -762,13 +762,13 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      -
      - power_attempt_1
-   * - sign 20 (make signoff at 67060a2 on sign 19's build folder, from the clock stage; ECO round 2 again at 05ef05e under flow/route_retry.sh; the last ECO stage's first session with the fix of 9c168aa; the rest by make to the GDS)
-     - clock-tree estimate 38.12 mW of logic; ECO round 0 setup -0.231 ns (sign 18: -0.476); round 2 stopped twice with DRT-1231 on u_apb/tap[6]_reg/RESET_B, then routed to 0 violations with that net routed again; the last ECO stage stopped with EST-0104, then ran to its end; sign-off power check on the final database: logic 38.579 mW (goal 40.7), total 102.601 mW
-     - 44,795 (synthesis)
-     - -0.231 (ECO round 0, own extraction)
-     - -0.952
-     - +0.218
-     -
-     - 0 (round 2)
-     -
+   * - sign 20 (make signoff at 67060a2 on sign 19's build folder, from the clock stage; ECO round 2 again at 05ef05e under flow/route_retry.sh; the last ECO stage's first session with the fix of 9c168aa; the rest by make to the GDS, then make release-signoff)
+     - clock-tree estimate 38.12 mW of logic; ECO round 2 stopped twice with DRT-1231, then routed clean; the last ECO stage stopped with EST-0104, then ran to its end; signoff run pcc: SIGNOFF FAIL, 28 passed, crossings (reset synchronizer before a lockup latch) and electrical (3 pins at 0.558 ns) failed, rebuilt open; logic power 38.579 mW (goal 40.7), total 102.601 mW; own clock figures: clk_smp skew 0.812 ns, crossing spread 0.999 ns, clk_half insertion 3.522 ns
+     - 47,401 (synthesis, command's count)
+     - +0.014 (sign-off)
+     - 0.000
+     - +0.043 (sign-off)
+     - 0 (router)
+     - 0
+     - 626,140
      - power_attempt_1
