@@ -215,9 +215,16 @@ rebuilt is open in ``signoff/pending``. Setup is +0.014 ns and hold
   (``u_apb/snapshot_pointers[24]_reg`` at 2.522 ns). The configuration's and
   the snapshot's gated registers arrive about 0.8 ns before the other
   clk_smp registers, where the clock stage's estimate had the configuration
-  0.13 ns late. The cause is not found yet. The estimate of the gate's own
-  net to its tree's root and the later stages' repair of the gated trees are
-  the first things to read.
+  0.13 ns late. On sign 20's extraction the configuration gate takes its
+  clock from ``clk_smp_branch_copy`` (0.333 ns) and no longer from the
+  branch buffer (0.637 ns in the clock stage): the last ECO stage copies a
+  crowded clock driver for part of its loads, and it moved the gates onto
+  the lightly loaded copy. The gated trees were not balanced again after
+  that. The slew miss follows from the same lead: the scan path from
+  ``u_apb/cfg_tap[2]_reg`` to ``u_eq/psmp[16]_reg/SCD`` took a
+  dlygate4sd3_1 for hold (1.519 ns), which drives that pin at 0.558 ns.
+  The copy must keep the gates with the quadrant buffers, or the gated
+  trees must be balanced again after it.
 
 Not yet judged
 ==============

@@ -112,9 +112,11 @@ SIGNOFF FAIL with 28 checks passed: setup +0.014 ns, hold +0.043 ns and the
 power goal met, but the crossings check failed on a scan chain that put a
 reset synchronizer's first stage ahead of a lockup latch (fixed in
 5dfb2c5, not yet rerun), and three pins of one net read 0.558 ns of slew
-at ss. The own clock figures miss too: the gated configuration and
-snapshot registers arrive about 0.8 ns early on the extraction, which puts
-clk_smp skew at 0.812 ns and the crossing spread at 0.999 ns. Each miss
+at ss. The own clock figures miss too: the last ECO stage moved the clock
+gates onto a copy of the clk_smp branch buffer without balancing them
+again, so the gated configuration and snapshot registers arrive about
+0.8 ns early, which puts clk_smp skew at 0.812 ns and the crossing spread
+at 0.999 ns. Each miss
 stands in `signoff/pending`. The ECO of release 1.2 has not been applied
 to this database, so `pcc_eco` is not judged. From commit 5d74846 on, `make`
 builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
