@@ -226,12 +226,16 @@ rebuilt is open in ``signoff/pending``. Setup is +0.014 ns and hold
   The copy must keep the gates with the quadrant buffers, or the gated
   trees must be balanced again after it.
 
+The other own checks passed: utilization 45.16% at the start, the carrier
+loop at 16 clk_smp cycles on the RTL and the final netlist, scan shift with
+0 errors in every chain, the four-state runs with no unknown control
+output, and the clock-gate edge test.
+
 Not yet judged
 ==============
 
-The other own checks were still running when this record was written, and
-the ECO of release 1.2 was not applied to this database, so ``pcc_eco`` and
-its goal of 41.3 mW are not judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
+The ECO of release 1.2 was not applied to this database, so ``pcc_eco``
+and its goal of 41.3 mW are not judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
 folder from the clock stage, ran ECO round 2 and the first session of the
 last ECO stage outside make, under the fixes above, and kept rounds 0 and 1.
 Release 1.3 needs one clean-checkout ``make signoff`` at its commit.

@@ -177,8 +177,9 @@ placement, whose two rounds of design repair run on one thread (829 of
 984 s in a timed run of the placement script at 10 threads). `.ci/run` on
 a clean clone with `../shared` beside it and an empty HOME passed in
 1,062 s at 5014651, beside two flow runs and a sign-off run (placement
-847 s), and in 1,027 s at 67060a2, which adds the clock-gate edge test,
-beside a whole `make signoff` (placement 814 s). Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
+847 s), in 1,027 s at 67060a2, which adds the clock-gate edge test,
+beside a whole `make signoff` (placement 814 s), and in 1,165 s at
+5dfb2c5, beside a sign-off run. Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
 and 44070cc: the same placement log took 811 s in one of them and 1,156 s
 in another, so the machine's speed varies by about a third.
 
