@@ -151,8 +151,8 @@ the finding. Bench runs are named by their plusargs (see the testbench page).
      - After ``rst_n`` alone the read side cannot tell a full buffer from a
        nearly empty one once WP has wrapped.
      - medium
-     - A sticky FULL flag on ``clk_tx``, cleared only by ``rst_tx_n``, is
-       synchronized to ``clk_half``, and the written count derives from it.
+     - A sticky FULL flag on ``clk_half``, set from the synchronized WP and
+       cleared only by ``rst_tx_n``, gives the written count.
      - ``test=buffer`` (40,000 symbols written, then ``rst_n`` alone and an
        enable with DELAY 16,000; then ``rst_tx_n`` alone)
    * - R18

@@ -319,11 +319,11 @@ bits ``4 a[2:0] + 3`` to ``4 a[2:0]``.
 The write side packs eight accepted symbols into a word and writes it on port
 0 of its bank. ``WP`` counts the symbols of completely written words since
 ``rst_tx_n`` was released, so the read side never sees a partly written
-word. A sticky flag ``FULL`` is set in the ``clk_tx`` domain when 32,768
-symbols have been written since that release and is cleared only by
-``rst_tx_n``. Both reach ``clk_half`` through synchronizers (``WP`` in Gray
-code). The written count is ``32768`` when ``FULL`` is set and ``WP``
-otherwise.
+word. ``WP`` reaches ``clk_half`` in Gray code through a synchronizer. The
+read side sets a sticky flag ``FULL`` when the synchronized ``WP`` first
+reaches 32,768 symbols since that release, and only ``rst_tx_n`` clears it.
+The written count is ``32768`` when ``FULL`` is set and ``WP`` otherwise, so
+it steps from the last ``WP`` to ``32768`` with no other value between.
 
 ``RP`` is the window's first symbol. At the enable ``RP0 = WP - DELAY``. While
 the canceller runs, ``RP`` advances by the window's advances and by the slip
@@ -505,9 +505,9 @@ Unit            Clock      Function
 =============== ========== ===========================================================
 pcc_clk_rst     clk_smp    divider, test muxes, clk_sym_out buffer, every reset
                            synchronizer, phase registers
-pcc_hbuf_wr     clk_tx     uplink handshake, packer, WP in Gray code, FULL, SRAM port 0
+pcc_hbuf_wr     clk_tx     uplink handshake, packer, WP in Gray code, SRAM port 0
 pcc_sram        both       one sky130_sram_2kbyte_1rw1r_32x512_8 with its test bypass
-pcc_hbuf_rd     clk_half   WP and FULL synchronizers, RP, errors, prefetch, capture,
+pcc_hbuf_rd     clk_half   WP synchronizer, FULL, RP, errors, prefetch, capture,
                            read mux, symbol FIFO, debug read
 pcc_symwin      clk_sym    constellation map, nine-symbol window, advance and slip, RUN
 pcc_interp      clk_smp    timing NCO, symbol select, RRC ROM, 16 multipliers, sums

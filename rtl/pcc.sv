@@ -80,7 +80,6 @@ module pcc
   logic [8:0]   wr_addr;
   logic [31:0]  wr_data;
   logic [12:0]  wp_gray;
-  logic         wr_full;
   logic [7:0]   rd_en;
   logic [8:0]   rd_addr;
   logic [255:0] rd_data;
@@ -173,8 +172,7 @@ module pcc
     .wr_en         (wr_en),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
-    .wp_gray       (wp_gray),
-    .wr_full       (wr_full)
+    .wp_gray       (wp_gray)
   );
 
   for (genvar bank = 0; bank < 8; bank++) begin : gen_bank
@@ -198,7 +196,6 @@ module pcc
     .half_second    (half_second),
     .test_mode      (test_mode),
     .wp_gray        (wp_gray),
-    .wr_full        (wr_full),
     .cfg_enable     (cfg_enable),
     .cfg_delay      (cfg_delay),
     .dbg_req        (dbg_req),

@@ -5,7 +5,6 @@ module pcc_hbuf_rd (
   input  logic         half_second,
   input  logic         test_mode,
   input  logic [12:0]  wp_gray,
-  input  logic         wr_full,
   input  logic         cfg_enable,
   input  logic [15:0]  cfg_delay,
   input  logic         dbg_req,
@@ -38,8 +37,8 @@ module pcc_hbuf_rd (
   logic          start;
 
   logic [12:0]   wp_gray_sync;
-  logic          full_sync;
   logic [12:0]   wp_decoded;
+  logic          full_next;
   logic [12:0]   wp_word;
   logic [15:0]   wp_sym;
   logic          tx_in_reset;
@@ -80,7 +79,7 @@ module pcc_hbuf_rd (
   // logic reads loads there, and clk_sym registers are sampled only there.
   assign load_second = ~half_second;
 
-  // write pointer and full flag
+  // write pointer
   // These registers take the partner reset, so they clear as soon as rst_tx_n
   // is asserted and never capture the multi-bit return of wp_gray to zero.
   pcc_sync #(.WIDTH(13)) u_wp_sync (
@@ -90,18 +89,17 @@ module pcc_hbuf_rd (
     .q    (wp_gray_sync)
   );
 
-  pcc_sync #(.WIDTH(1)) u_full_sync (
-    .clk  (clk_half),
-    .rst_n(tx_rst_half_n),
-    .d    (wr_full),
-    .q    (full_sync)
-  );
-
   always_comb begin
     for (int i = 0; i < 13; i++) begin
       wp_decoded[i] = ^(wp_gray_sync >> i);
     end
   end
+
+  // full flag and written count
+  // FULL sets when the synchronized pointer first reaches 4,096 words. The
+  // count and FULL then come from one crossing, so the count steps from the
+  // last WP straight to 32,768.
+  assign full_next = st_full | wp_decoded[12];
 
   always_ff @(posedge clk_half or negedge tx_rst_half_n) begin
     if (!tx_rst_half_n) begin
@@ -110,8 +108,8 @@ module pcc_hbuf_rd (
       st_written <= 16'd0;
     end else begin
       wp_word <= wp_decoded;
-      st_full <= full_sync;
-      st_written <= full_sync ? 16'h8000 : {1'b0, wp_decoded[11:0], 3'd0};
+      st_full <= full_next;
+      st_written <= full_next ? 16'h8000 : {1'b0, wp_decoded[11:0], 3'd0};
     end
   end
 

@@ -8,8 +8,7 @@ module pcc_hbuf_wr (
   output logic [7:0]  wr_en,
   output logic [8:0]  wr_addr,
   output logic [31:0] wr_data,
-  output logic [12:0] wp_gray,
-  output logic        wr_full
+  output logic [12:0] wp_gray
 );
 
   logic        accept;
@@ -83,13 +82,9 @@ module pcc_hbuf_wr (
     if (!rst_tx_core_n) begin
       wp <= 13'd0;
       wp_gray <= 13'd0;
-      wr_full <= 1'b0;
     end else if (written) begin
       wp <= wp_next;
       wp_gray <= wp_next ^ (wp_next >> 1);
-      if (wp[11:0] == 12'hfff) begin
-        wr_full <= 1'b1;
-      end
     end
   end
 

@@ -248,7 +248,9 @@ module pcc_loop (
 
   // step registers
   // a result loads on the edge 16 cycles after its instant left the
-  // rotator, which starts a clk_smp cycle of the instant's own slot
+  // rotator, which starts a clk_smp cycle of the instant's own slot.
+  // the steps return to nominal only once the last active sample has left
+  // the rotator, since the samples in flight at a stop still take cstep
   assign next_phase = smp_phase + 2'd1;
   assign take_0 = due[DUE] && result_valid[0] && result_slot_0 == next_phase;
   assign take_1 = due[DUE] && result_valid[1] && result_slot_1 == next_phase;
@@ -257,7 +259,7 @@ module pcc_loop (
     if (!rst_smp_n) begin
       tstep <= '0;
       cstep <= '0;
-    end else if (!run) begin
+    end else if (!run && !y_active) begin
       tstep <= cfg_tstep;
       cstep <= cfg_cfreq;
     end else if (take_1) begin

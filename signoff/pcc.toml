@@ -52,8 +52,8 @@ reason = "the macro's view asks for a 0.04 ns transition, which no sky130hd driv
 # clock-domain crossings, from the netlist's search
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.acknowledge_reg", "u_apb.request_reg", "u_hbuf_wr.wp_gray[*]_reg", "u_hbuf_wr.wr_full_reg"]
-reason = "toggle request and acknowledge of the apb handshakes, the Gray-coded write pointer and the sticky full flag, each through a two-flop synchronizer"
+from = ["u_apb.acknowledge_reg", "u_apb.request_reg", "u_hbuf_wr.wp_gray[*]_reg"]
+reason = "toggle request and acknowledge of the apb handshakes and the Gray-coded write pointer, each through a two-flop synchronizer; the read side takes FULL and the written count from the synchronized pointer alone"
 
 [[crossing]]
 scheme = "reset"
