@@ -158,8 +158,9 @@ dict for {name entry} $sram_pins_before {
 # its estimate. Leaf buffers whose crossing flops arrive more than the
 # window ahead of the latest crossing flop, or whose sinks arrive more than
 # the skew limit ahead of their clock's latest sink, get small clock
-# buffers ahead of them. Only early leaves move, so the latest arrival and
-# the insertion delay stay as they are.
+# buffers ahead of them, and a clock gate that drives its registers itself
+# gets one ahead of its clock pin. Only early leaves move, so the latest
+# arrival and the insertion delay stay as they are.
 set delay_master sky130_fd_sc_hd__clkbuf_1
 set muxes [lmap name {u_clk_rst/u_half_mux/u_cell u_clk_rst/u_sym_mux/u_cell} {$block findInst $name}]
 set early_tap [scan::divider_flops]
@@ -279,13 +280,18 @@ for {set pass 0} {$pass < 3} {incr pass} {
   dict for {name deficit} $deficits {
     set net [$block findNet $name]
     set leaf [[tree::driver $net] getInst]
-    if {![string match *clkbuf* [[$leaf getMaster] getName]]} {
+    set leaf_master [[$leaf getMaster] getName]
+    if {[string match *clkbuf* $leaf_master]} {
+      set leaf_input [$leaf findITerm A]
+    } elseif {[string match *dlclkp* $leaf_master]} {
+      set leaf_input [$leaf findITerm CLK]
+    } else {
       puts [format "eco final: %s is driven by %s, not a clock buffer, %.3f ns early" $name [$leaf getName] $deficit]
       continue
     }
     lassign [tree::location $leaf] x y
     insert_buffer -buffer_cell $delay_master -buffer_name clk_window_delay -net_name clk_window_delay_net \
-      -load_pins [get_pins [tree::pin_name [$leaf findITerm A]]] -location [list $x [expr {$y + 2.72}]]
+      -load_pins [get_pins [tree::pin_name $leaf_input]] -location [list $x [expr {$y + 2.72}]]
     puts [format "eco final: %s %.3f ns early, delay ahead of %s" $name $deficit [$leaf getName]]
     incr leaf_delays
   }
@@ -483,6 +489,14 @@ foreach net $fanout_nets {
   set distances [lsort -real -index 1 $distances]
   set far_terms [lmap entry [lrange $distances [expr {[llength $distances] / 2}] end] {lindex $entry 0}]
 
+  # Clock gates stay on the driver. The clock stage balanced each gated
+  # tree against the driver's own delay, and on the lightly loaded copy
+  # the configuration gate's registers arrived 0.8 ns early (sign 20).
+  set far_terms [lmap term $far_terms {
+    expr {[string match *dlclkp* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
+  }]
+  if {![llength $far_terms]} continue
+
   # A far load away from the others stays on the driver: the clk_tx root's
   # lone load north of it would otherwise pull the copy 300 um off the
   # eight loads south of it.
@@ -506,6 +520,9 @@ foreach inst [$block getInsts] {
   }
 }
 refresh_changed
+dict for {name deficit} [leaf_deficits] {
+  puts [format "eco final: after the copies, %s arrives %.3f ns early" $name $deficit]
+}
 reports::timing $reports/timing_eco_final_estimate.txt
 set slow [slow_pins $slew_target $reports/slew_eco_final_after.txt]
 puts "eco final: [dict size $slow] pins over $slew_target ns on the estimate of the changed nets"
