@@ -235,8 +235,8 @@ from the pin to the synchronizers is bounded to 11.9 ns by the constraints.
      - ``clk_smp``, ``clk_half`` and ``clk_sym`` logic
      - 200 ns
      - The canceller stops and the core configuration returns to its reset
-       values. ``res_valid`` is low, the residual and ``status`` are 0, and
-       ``clk_sym_out`` is low and stopped. An APB transfer that needs the
+       values. ``res_valid`` is low (the residual carries no meaning),
+       ``status`` is 0, and ``clk_sym_out`` is low and stopped. An APB transfer that needs the
        core ends with ``pslverr``. After the release software must write
        ``CTRL`` again, because the configuration is not reloaded.
    * - ``rst_tx_n``
@@ -253,8 +253,11 @@ from the pin to the synchronizers is bounded to 11.9 ns by the constraints.
        is low. The core keeps running on its loaded configuration.
 
 The minimum lengths hold with the clocks running. ``clk_smp`` must run
-during ``rst_n``, because the divider takes a synchronous reset. An access in
-the first cycle after a release is served normally. With ``test_mode`` high
+during ``rst_n``, because the divider takes a synchronous reset. An APB or
+uplink access in the first cycle after a release is served normally. The
+sample port takes samples from the third rising ``clk_smp`` edge after the
+release of ``rst_n``. The samples of the first two edges get ``res_valid``
+low. With ``test_mode`` high
 the synchronizers are bypassed and the resets reach the flops directly.
 
 Port budgets
@@ -441,10 +444,12 @@ These come from the specification:
   sign-off), and its longest scan chain holds 631 flops.
 * The lock flags compare single-symbol errors with a threshold, so they
   separate a converged loop from a pulling one only coarsely.
-* The timing loop corrects fractions of a symbol and never whole symbols.
-  After each enable, software searches the read pointer over a few symbols
-  with the slip commands and keeps the position with the lowest residual
-  power.
+* While the echo is misaligned, the timing loop can walk by whole symbols.
+  After each enable, software therefore clears ``CTRL.TLOOP``, searches
+  ``RP`` over a few symbols either way with the slip commands, with at least
+  3,000 samples at each position, returns to the position with the lowest
+  ``PRES``, and sets ``TLOOP`` again after about 6,000 samples, once the
+  taps have settled.
 
 Views
 =====

@@ -52,7 +52,9 @@ cycle.
 
 A sample is taken on every rising ``clk_smp`` edge. ``res_valid`` follows
 ``smp_valid`` with the fixed latency ``LAT_RES`` (see Pipeline constants), and
-a residual with ``res_valid`` low carries no meaning.
+a residual with ``res_valid`` low carries no meaning. The sample port takes
+samples from the third rising ``clk_smp`` edge after the release of
+``rst_n``. The samples of the first two edges get ``res_valid`` low.
 
 Reset behaviour at the ports
 ----------------------------
@@ -60,18 +62,20 @@ Reset behaviour at the ports
 =========== ==================================================================
 Reset       Seen at the ports
 =========== ==================================================================
-rst_n       ``res_valid`` low, residual 0, ``status`` 0, ``clk_sym_out`` low
-            and stopped. A CTRL or CMD write or a STATUS or DBG_DATA read
-            during ``rst_n`` ends with ``pslverr`` and changes nothing in the
-            core. After release the configuration is the reset one.
+rst_n       ``res_valid`` low (the residual carries no meaning), ``status``
+            0, ``clk_sym_out`` low and stopped. A CTRL or CMD write or a
+            STATUS or DBG_DATA read during ``rst_n`` ends with ``pslverr``
+            and changes nothing, the CTRL shadow included. After release the
+            configuration is the reset one.
 rst_tx_n    ``tx_ready`` low until three ``clk_tx`` cycles after release. A
             running canceller stops with TX_RESET. APB keeps working.
 presetn     ``pready`` low, ``pslverr`` low. The shadows return to their reset
             values. The core keeps running on its loaded configuration.
 =========== ==================================================================
 
-Each reset's minimum length is 200 ns. An access in the first cycle after a
-reset's release is served normally.
+These hold from the assertion. ``clk_sym_out`` stops low at the next rising
+``clk_smp`` edge. Each reset's minimum length is 200 ns. An APB or uplink
+access in the first cycle after a reset's release is served normally.
 
 Registers
 =========
@@ -82,7 +86,8 @@ toggle handshake and holds ``pready`` low until the core acknowledges.
 Reading ``STATUS`` takes a snapshot of all status registers in the core; the
 other status registers return that snapshot. An access to an address not
 listed, or a write to a read-only register, ends with ``pslverr`` and changes
-nothing.
+nothing. Bits outside the listed fields read 0 and ignore writes. A read of
+``CMD`` returns 0.
 
 ======= ========= ====== ============ ===============================================
 Address Name      Access Reset        Fields
@@ -126,6 +131,16 @@ DBG_DATA handshake is in progress                bus with ``pready`` low until t
                                                  handshake ends.
 CTRL write with ENABLE = 1 while already enabled The other fields load. The canceller
                                                  keeps running without a restart.
+                                                 Each field takes effect at its own
+                                                 sample, at most 48 ``clk_smp`` cycles
+                                                 after ``pready``, and the order among
+                                                 fields is free. A loop gain applies
+                                                 from the next error that the loop
+                                                 filters. This holds for a write that
+                                                 disables too.
+CTRL write with ENABLE = 1 after a buffer error, The other fields load. The canceller
+without ENABLE = 0 first                         stays stopped with its errors until
+                                                 ENABLE is written 0 and then 1.
 CTRL write with ENABLE = 0, then ENABLE = 1      A restart: RP0 = WP - DELAY is taken
                                                  again, the NCOs, loops and taps start
                                                  from their start values, and the
@@ -143,7 +158,7 @@ handshake                                        Nothing loads.
 ``presetn`` during a handshake                   The transfer is abandoned. The core
                                                  end returns to idle without a load,
                                                  snapshot or read.
-``rst_tx_n`` while the canceller runs            TX_RESET is set and the canceller
+``rst_tx_n`` while the canceller is enabled      TX_RESET is set and the canceller
                                                  stops.
 ================================================ ======================================
 
@@ -162,6 +177,11 @@ Bits   Field
 30     RUNNING
 31     BUF_ERR: UNDERFLOW, OVERFLOW or TX_RESET (sticky)
 ====== ===========================================================
+
+TLOCK and CLOCK are the lock states after the instant whose errors bits
+13:0 and 27:14 show. An invalid error reads 0. While the canceller is not
+running, the error fields of ``status`` and ``ERR`` hold the last instant's
+values.
 
 The snapshot register ``STATUS`` holds the same bits 28 to 31 and, in bits
 0 to 7: 0 UNDERFLOW, 1 OVERFLOW, 2 TX_RESET, 3 FULL, 4 TX_IN_RESET.

@@ -46,9 +46,11 @@ follow the same rules:
 * ``x``, ``y``, the echo and the residual are computed for invalid samples
   too. Only the LMS update, the detectors and the power estimates look at
   the valid flag.
-* ``PRES`` and ``PSMP`` are 0 at the start (``n = 0``) and update on valid
-  samples only. Because the shift rounds toward minus infinity, they settle
-  128 LSB below the mean power.
+* ``rst_n`` alone clears ``PRES`` and ``PSMP``. They run on every valid
+  sample, with ``r = s`` while the canceller is not running, and a start
+  does not clear them. The model starts them at 0, as after ``rst_n``, and
+  updates them on valid samples only. Because the shift rounds toward minus
+  infinity, they settle 128 LSB below the mean power.
 * ``cs`` and ``sn`` come from the 257-entry quarter-wave table by symmetry:
   the quadrant is ``q[9:8]``, and the index is ``q[7:0]`` in quadrants 0 and
   2 and ``256 - q[7:0]`` in quadrants 1 and 3, negated in quadrants 2 and 3.

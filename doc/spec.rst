@@ -308,6 +308,10 @@ For lock search and test, two leaky averages run on valid samples::
 
     PRES = PRES + ((|r|^2 - PRES) >>> 8),   PSMP alike with |s|^2     (24 bits)
 
+``rst_n`` alone clears ``PRES`` and ``PSMP``. They run on every valid
+sample, with ``r = s`` while the canceller is not running, and a start does
+not clear them. The model starts them at 0, as after ``rst_n``.
+
 History buffer
 ==============
 
@@ -338,8 +342,13 @@ UNDERFLOW    the window needs a symbol that is not in the symbol FIFO, or
              ``WP - RP < MARGIN``, or ``RP0`` lies on a symbol not written since
              ``rst_tx_n`` was released (more than the written count behind ``WP``)
 OVERFLOW     ``WP - RP > 32768 - MARGIN``: the writer laps the reader
-TX_RESET     ``rst_tx_n`` asserted while the canceller runs
+TX_RESET     ``rst_tx_n`` asserted while the canceller is enabled, filling its window
+             or running
 ============ ========================================================================
+
+Each condition that holds at the check that stops the canceller sets its
+bit. The ``WP - RP`` conditions are not checked while ``rst_tx_n`` is in
+effect, so ``rst_tx_n`` sets TX_RESET alone.
 
 ``MARGIN`` is the window (9), the symbol FIFO (16), the packer (8) and the
 read latency, rounded up to 40 symbols.
@@ -349,11 +358,13 @@ Slip
 
 Writing ``CMD.SLIP_FWD`` or ``CMD.SLIP_BACK`` while the canceller runs moves
 ``RP`` by one whole symbol at the next ``clk_sym`` cycle: the window advances
-by one more, or one fewer, symbol than the timing NCO asks. The timing loop
-corrects fractions of a symbol but never whole symbols, so after each enable
-software searches ``RP`` over a few symbols either way and keeps the position
-with the lowest ``PRES``. The right symbol gives a residual near the far
-signal's power, and its neighbours leave most of the echo.
+by one more, or one fewer, symbol than the timing NCO asks. The right symbol
+gives a residual near the far signal's power, and its neighbours leave most
+of the echo. While the echo is misaligned, the timing loop can walk by whole
+symbols. After each enable, software therefore clears ``CTRL.TLOOP``,
+searches ``RP`` over a few symbols either way with at least 3,000 samples at
+each position, returns to the position with the lowest ``PRES``, and sets
+``TLOOP`` again after about 6,000 samples, once the taps have settled.
 
 Test mode
 =========
@@ -371,7 +382,9 @@ Pipeline constants
 ==================
 
 These figures tie the sample index to the ports. They follow from the
-registers of the RTL and are tested by the bench.
+registers of the RTL and are tested by the bench. Sample ``m`` is at
+``smp_i`` during ``clk_smp`` cycle ``m``. The rising edge that starts cycle
+``m`` takes it, and the block captures it at the next edge.
 
 ========= ===== ==============================================================
 Name      Value Meaning
@@ -382,9 +395,10 @@ L_C       20    samples from a symbol-instant sample to the first sample whose
                 rotator stages, less the cycle in which cstep is read)
 L_T       26    the same for the timing result and tstep (16, plus 4 rotator
                 and 6 interpolator stages)
-LAT_ERR   14    the e_t and e_c fields of status, as seen at the clk_smp edge
-                that takes sample m, belong to the last symbol instant at or
-                before m - 14
+LAT_ERR   14    the e_t and e_c fields that status loads at a rising
+                clk_sym_out edge belong to the last symbol instant at or
+                before m - 14, where m is the sample whose cycle that edge
+                starts
 START     0     clk_smp cycles from the first rising clk_sym_out edge at which
                 status bit 30 (RUNNING) is sampled high to the cycle whose
                 sample at smp_i is paired with n = 0
@@ -392,7 +406,9 @@ START     0     clk_smp cycles from the first rising clk_sym_out edge at which
 
 The canceller starts (the window holds ``a[RP0 .. RP0+8]`` and ``n = 0``
 enters the timing NCO) 23 or 25 clk_smp cycles after the CTRL write's load
-reaches the core, whichever phase the load falls on. ``TSTEP + u_t`` must stay
+reaches the core, whichever phase the load falls on. RUNNING first shows at
+the rising ``clk_sym_out`` edge 36 to 40 ``clk_smp`` cycles after the
+``pclk`` edge that ends the setup phase of the enabling CTRL write. ``TSTEP + u_t`` must stay
 at or below 0x55555555, so that at most one symbol instant falls in any three
 consecutive samples.
 
