@@ -34,7 +34,7 @@ export BUILD THREADS TOP CLOCK_PERIOD_NS RTL_FILES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan place scan clock route eco eco-final final gds check-floorplan check-floorplan-fault ci-flow ci picture clean-flow FORCE
-.PHONY: gate-edges gate-edges-fault power-estimate handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
+.PHONY: gate-edges gate-edges-fault full-count full-count-fault stop-residual stop-residual-fault power-estimate handoff picture-final signoff own-checks own-check-faults clock-figures check-utilization loop-latency scan-shift four-state check-chains check-chains-fault
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -232,7 +232,7 @@ ci:
 	@mkdir -p $(CI_LOGS); status=0; \
 	{ python3 scripts/gen_vectors.py --check && \
 	  python3 -m pytest -q tests && \
-	  $(MAKE) --no-print-directory gate-edges gate-edges-fault BUILD=$(CI_BUILD) && \
+	  $(MAKE) --no-print-directory gate-edges gate-edges-fault full-count full-count-fault stop-residual stop-residual-fault BUILD=$(CI_BUILD) && \
 	  signoff run signoff/$(TOP).toml -j 4 --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff_function && \
 	  $(MAKE) --no-print-directory eco-source BUILD=$(CI_BUILD) && \
 	  signoff run signoff/$(TOP)_eco.toml -j 4 --only lock,design,bench -D build=$(CI_BUILD)_eco --out $(CI_BUILD)/signoff_eco_function; \
@@ -301,9 +301,26 @@ gate-edges-fault:
 	@mkdir -p $(BUILD)/logs
 	$(call expect_failure,tests/faults/gate_edges/shadow_clock_inverted.patch,OUT=$(CHECKS) FAULT=tests/faults/gate_edges/shadow_clock_inverted.patch python3 scripts/gate_edges.py)
 
+# the written count across the first FULL, with synchronizer bits resolving
+# an edge late, on the history buffer alone
+full-count:
+	OUT=$(CHECKS) python3 scripts/full_count.py
+
+full-count-fault:
+	@mkdir -p $(BUILD)/logs
+	$(call expect_failure,tests/faults/full_count/two_crossings.patch,OUT=$(CHECKS) FAULT=tests/faults/full_count/two_crossings.patch python3 scripts/full_count.py)
+
+# residuals at a stop with both loops closed, against the model
+stop-residual:
+	OUT=$(CHECKS) python3 scripts/stop_residual.py
+
+stop-residual-fault:
+	@mkdir -p $(BUILD)/logs
+	$(call expect_failure,tests/faults/stop_residual/nominal_step_at_stop.patch,OUT=$(CHECKS) FAULT=tests/faults/stop_residual/nominal_step_at_stop.patch python3 scripts/stop_residual.py)
+
 # every own check on the final database; all run, and any miss fails
 own-checks: $(BUILD)/final.odb
-	@status=0; for check in clock-figures check-utilization loop-latency scan-shift four-state gate-edges; do \
+	@status=0; for check in clock-figures check-utilization loop-latency scan-shift four-state gate-edges full-count stop-residual; do \
 	  $(MAKE) --no-print-directory $$check || { echo "own check $$check: FAIL"; status=1; }; \
 	done; exit $$status
 
@@ -324,6 +341,8 @@ own-check-faults: $(BUILD)/final.odb $(BUILD)/scan.odb
 	$(call expect_failure,tests/faults/scan_shift/enable_stuck.py,python3 scripts/scan_shift.py --netlist $(BUILD)/scan.v --fault tests/faults/scan_shift/enable_stuck.py --out $(CHECKS)/fault_scan_enable)
 	$(call expect_failure,tests/faults/four_state/pslverr_no_reset.patch,python3 scripts/four_state.py --fault tests/faults/four_state/pslverr_no_reset.patch --out $(CHECKS)/fault_four_state)
 	$(call expect_failure,tests/faults/gate_edges/shadow_clock_inverted.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/gate_edges/shadow_clock_inverted.patch python3 scripts/gate_edges.py)
+	$(call expect_failure,tests/faults/full_count/two_crossings.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/full_count/two_crossings.patch python3 scripts/full_count.py)
+	$(call expect_failure,tests/faults/stop_residual/nominal_step_at_stop.patch,OUT=$(CHECKS)/fault FAULT=tests/faults/stop_residual/nominal_step_at_stop.patch python3 scripts/stop_residual.py)
 
 # The whole sign-off of both releases: the release flow to GDS, then its
 # views, the command and the own checks beside the ECO's stages, then the

@@ -234,7 +234,9 @@ Echo equalizer and subtractor
     r[n] = sat12(s[n] - echo[n])                     (s: the sample, sign-extended)
 
 ``y[m]`` is 0 for ``m < 0``. While the canceller is not running, or after a
-buffer error, ``echo[n]`` is 0 and the residual equals the sample.
+buffer error, ``echo[n]`` is 0 and the residual equals the sample. The
+samples already inside the interpolator and the rotator at a stop leave with
+their echo, and their steps include the loop results due for them.
 
 Delayed LMS, with ``D = 6``::
 

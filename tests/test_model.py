@@ -222,6 +222,12 @@ def test_vectors_are_current():
     assert size < 5_000_000
 
 
+def test_stop_vectors_are_current():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "gen_stop_vectors.py"), "--check"],
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
 @pytest.mark.parametrize("name", [scenario.name for scenario in scenarios.SCENARIOS])
 def test_vectors_replay(name):
     cases = ROOT / "tests" / "cases"
