@@ -10,7 +10,7 @@
      "rtl/pcc_apb.sv",
 --- a/rtl/pcc.sv
 +++ b/rtl/pcc.sv
-@@ -111,10 +111,12 @@
+@@ -110,10 +110,12 @@
    logic [11:0]  x_q;
    logic         x_active;
    logic         x_instant;
@@ -23,7 +23,7 @@
    logic [9:0]   s_i;
    logic [9:0]   s_q;
    logic         s_valid;
-@@ -254,7 +256,8 @@
+@@ -251,7 +253,8 @@
      .x_i         (x_i),
      .x_q         (x_q),
      .x_active    (x_active),
@@ -33,7 +33,7 @@
    );
  
    pcc_rot u_rot (
-@@ -264,12 +267,14 @@
+@@ -261,12 +264,14 @@
      .x_q       (x_q),
      .x_active  (x_active),
      .x_instant (x_instant),
@@ -49,7 +49,7 @@
    );
  
    pcc_eq u_eq (
-@@ -306,6 +311,7 @@
+@@ -303,6 +308,7 @@
      .y_q         (y_q),
      .y_active    (y_active),
      .y_instant   (y_instant),
