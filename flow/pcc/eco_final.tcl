@@ -481,20 +481,22 @@ foreach net $fanout_nets {
   set loads [clock_loads $net]
   set driver [[tree::driver $net] getInst]
   lassign [tree::location $driver] driver_x driver_y
+
+  # Clock gates and the delay cells ahead of them stay on the driver, and
+  # the copy takes the farther half of the other loads. The clock stage
+  # balanced each gated tree against the driver with all its loads. On a
+  # copy, the gates' registers arrived 0.8 ns early (sign 20), and with the
+  # copy left one delay cell the driver kept its load and the configuration
+  # registers arrived 0.7 ns late (sign 21).
   set distances {}
   foreach term $loads {
-    lassign [tree::location [$term getInst]] x y
+    set inst [$term getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]] || [string match clk_gate_delay* [$inst getName]]} continue
+    lassign [tree::location $inst] x y
     lappend distances [list $term [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
   set distances [lsort -real -index 1 $distances]
   set far_terms [lmap entry [lrange $distances [expr {[llength $distances] / 2}] end] {lindex $entry 0}]
-
-  # Clock gates stay on the driver. The clock stage balanced each gated
-  # tree against the driver's own delay, and on the lightly loaded copy
-  # the configuration gate's registers arrived 0.8 ns early (sign 20).
-  set far_terms [lmap term $far_terms {
-    expr {[string match *dlclkp* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
-  }]
   if {![llength $far_terms]} continue
 
   # A far load away from the others stays on the driver: the clk_tx root's
