@@ -513,7 +513,17 @@ foreach net $fanout_nets {
   }]
   lassign [tree::centroid $far_terms] x y
   set copy [tree::add_buffer [[$driver getMaster] getName] [$driver getName]_copy [[$driver findITerm A] getNet] $x $y]
+
+  # the clock stage's region buffers are held by dont_touch, which also
+  # bars moving them
+  set held [lmap term $far_terms {expr {[[$term getInst] isDoNotTouch] ? [$term getInst] : [continue]}}]
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   tree::move_loads $far_terms [tree::output_net $copy]
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
   puts [format "eco final: %s copied at %.0f %.0f for %d of its %d loads" [$driver getName] $x $y [llength $far_terms] [llength $loads]]
 }
 foreach inst [$block getInsts] {
