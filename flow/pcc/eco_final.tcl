@@ -477,6 +477,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_final_setup_margin} {
 # Copies of crowded clock drivers are made in the database directly, and
 # the resizer's edits (repeaters, buffers, resizing) must come first: after
 # such an edit, insert_buffer stops with EST-0104.
+set copy_held {}
 foreach net $fanout_nets {
   set loads [clock_loads $net]
   set driver [[tree::driver $net] getInst]
@@ -514,16 +515,16 @@ foreach net $fanout_nets {
   lassign [tree::centroid $far_terms] x y
   set copy [tree::add_buffer [[$driver getMaster] getName] [$driver getName]_copy [[$driver findITerm A] getNet] $x $y]
 
-  # the clock stage's region buffers are held by dont_touch, which also
-  # bars moving them
-  set held [lmap term $far_terms {expr {[[$term getInst] isDoNotTouch] ? [$term getInst] : [continue]}}]
-  foreach inst $held {
-    $inst setDoNotTouch 0
+  # The clock stage's region buffers are held by dont_touch, which also
+  # bars moving them and the router's reconnection of their changed nets,
+  # so it is lifted until the changes are routed.
+  foreach term $far_terms {
+    if {[[$term getInst] isDoNotTouch]} {
+      [$term getInst] setDoNotTouch 0
+      lappend copy_held [$term getInst]
+    }
   }
   tree::move_loads $far_terms [tree::output_net $copy]
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
   puts [format "eco final: %s copied at %.0f %.0f for %d of its %d loads" [$driver getName] $x $y [llength $far_terms] [llength $loads]]
 }
 foreach inst [$block getInsts] {
@@ -541,4 +542,7 @@ puts "eco final: [dict size $slow] pins over $slew_target ns on the estimate of 
 
 place_changed_cells $block $cells_before $views
 route_and_check $block $pins_before $cells_before $reports eco_final
+foreach inst $copy_held {
+  $inst setDoNotTouch 1
+}
 stage::save $build/eco_final_changes.odb
