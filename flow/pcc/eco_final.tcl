@@ -477,27 +477,24 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $eco_final_setup_margin} {
 # Copies of crowded clock drivers are made in the database directly, and
 # the resizer's edits (repeaters, buffers, resizing) must come first: after
 # such an edit, insert_buffer stops with EST-0104.
-set copy_held {}
 foreach net $fanout_nets {
   set loads [clock_loads $net]
   set driver [[tree::driver $net] getInst]
   lassign [tree::location $driver] driver_x driver_y
-
-  # Clock gates and the delay cells ahead of them stay on the driver, and
-  # the copy takes the farther half of the other loads. The clock stage
-  # balanced each gated tree against the driver with all its loads. On a
-  # copy, the gates' registers arrived 0.8 ns early (sign 20), and with the
-  # copy left one delay cell the driver kept its load and the configuration
-  # registers arrived 0.7 ns late (sign 21).
   set distances {}
   foreach term $loads {
-    set inst [$term getInst]
-    if {[string match *dlclkp* [[$inst getMaster] getName]] || [string match clk_gate_delay* [$inst getName]]} continue
-    lassign [tree::location $inst] x y
+    lassign [tree::location [$term getInst]] x y
     lappend distances [list $term [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
   set distances [lsort -real -index 1 $distances]
   set far_terms [lmap entry [lrange $distances [expr {[llength $distances] / 2}] end] {lindex $entry 0}]
+
+  # Clock gates stay on the driver. The clock stage balanced each gated
+  # tree against the driver's own delay, and on the lightly loaded copy
+  # the configuration gate's registers arrived 0.8 ns early (sign 20).
+  set far_terms [lmap term $far_terms {
+    expr {[string match *dlclkp* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
+  }]
   if {![llength $far_terms]} continue
 
   # A far load away from the others stays on the driver: the clk_tx root's
@@ -514,16 +511,6 @@ foreach net $fanout_nets {
   }]
   lassign [tree::centroid $far_terms] x y
   set copy [tree::add_buffer [[$driver getMaster] getName] [$driver getName]_copy [[$driver findITerm A] getNet] $x $y]
-
-  # The clock stage's region buffers are held by dont_touch, which also
-  # bars moving them and the router's reconnection of their changed nets,
-  # so it is lifted until the changes are routed.
-  foreach term $far_terms {
-    if {[[$term getInst] isDoNotTouch]} {
-      [$term getInst] setDoNotTouch 0
-      lappend copy_held [$term getInst]
-    }
-  }
   tree::move_loads $far_terms [tree::output_net $copy]
   puts [format "eco final: %s copied at %.0f %.0f for %d of its %d loads" [$driver getName] $x $y [llength $far_terms] [llength $loads]]
 }
@@ -542,7 +529,4 @@ puts "eco final: [dict size $slow] pins over $slew_target ns on the estimate of 
 
 place_changed_cells $block $cells_before $views
 route_and_check $block $pins_before $cells_before $reports eco_final
-foreach inst $copy_held {
-  $inst setDoNotTouch 1
-}
 stage::save $build/eco_final_changes.odb
