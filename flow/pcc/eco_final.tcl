@@ -272,35 +272,31 @@ proc leaf_deficits {} {
 
 # A deficit within a few picoseconds is left to the estimate's margin.
 set deficit_threshold 0.01
-proc delay_early_leaves {} {
-  set added 0
-  for {set pass 0} {$pass < 3} {incr pass} {
-    set deficits [leaf_deficits]
-    puts "eco final: pass $pass, [dict size $deficits] leaf nets arrive early"
-    if {![dict size $deficits]} break
-    dict for {name deficit} $deficits {
-      set net [$::block findNet $name]
-      set leaf [[tree::driver $net] getInst]
-      set leaf_master [[$leaf getMaster] getName]
-      if {[string match *clkbuf* $leaf_master]} {
-        set leaf_input [$leaf findITerm A]
-      } elseif {[string match *dlclkp* $leaf_master]} {
-        set leaf_input [$leaf findITerm CLK]
-      } else {
-        puts [format "eco final: %s is driven by %s, not a clock buffer, %.3f ns early" $name [$leaf getName] $deficit]
-        continue
-      }
-      lassign [tree::location $leaf] x y
-      insert_buffer -buffer_cell $::delay_master -buffer_name clk_window_delay -net_name clk_window_delay_net \
-        -load_pins [get_pins [tree::pin_name $leaf_input]] -location [list $x [expr {$y + 2.72}]]
-      puts [format "eco final: %s %.3f ns early, delay ahead of %s" $name $deficit [$leaf getName]]
-      incr added
+set leaf_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set deficits [leaf_deficits]
+  puts "eco final: pass $pass, [dict size $deficits] leaf nets arrive early"
+  if {![dict size $deficits]} break
+  dict for {name deficit} $deficits {
+    set net [$block findNet $name]
+    set leaf [[tree::driver $net] getInst]
+    set leaf_master [[$leaf getMaster] getName]
+    if {[string match *clkbuf* $leaf_master]} {
+      set leaf_input [$leaf findITerm A]
+    } elseif {[string match *dlclkp* $leaf_master]} {
+      set leaf_input [$leaf findITerm CLK]
+    } else {
+      puts [format "eco final: %s is driven by %s, not a clock buffer, %.3f ns early" $name [$leaf getName] $deficit]
+      continue
     }
-    refresh_changed
+    lassign [tree::location $leaf] x y
+    insert_buffer -buffer_cell $delay_master -buffer_name clk_window_delay -net_name clk_window_delay_net \
+      -load_pins [get_pins [tree::pin_name $leaf_input]] -location [list $x [expr {$y + 2.72}]]
+    puts [format "eco final: %s %.3f ns early, delay ahead of %s" $name $deficit [$leaf getName]]
+    incr leaf_delays
   }
-  return $added
+  refresh_changed
 }
-set leaf_delays [delay_early_leaves]
 puts "eco final: $leaf_delays delay cells ahead of leaf buffers"
 
 # slew pins of signal nets
@@ -493,6 +489,14 @@ foreach net $fanout_nets {
   set distances [lsort -real -index 1 $distances]
   set far_terms [lmap entry [lrange $distances [expr {[llength $distances] / 2}] end] {lindex $entry 0}]
 
+  # Clock gates stay on the driver. The clock stage balanced each gated
+  # tree against the driver's own delay, and on the lightly loaded copy
+  # the configuration gate's registers arrived 0.8 ns early (sign 20).
+  set far_terms [lmap term $far_terms {
+    expr {[string match *dlclkp* [[[$term getInst] getMaster] getName]] ? [continue] : $term}
+  }]
+  if {![llength $far_terms]} continue
+
   # A far load away from the others stays on the driver: the clk_tx root's
   # lone load north of it would otherwise pull the copy 300 um off the
   # eight loads south of it.
@@ -516,16 +520,9 @@ foreach inst [$block getInsts] {
   }
 }
 refresh_changed
-
-# A copy moves whole trees earlier, the gated ones most, since a gate and
-# its tree hang one level below the driver (the configuration's registers
-# 0.8 ns early in sign 20, 0.7 ns late with the gates left on the driver
-# in sign 21). The early leaves are therefore delayed again. The
-# parasitics are set again first, because insert_buffer refuses nets
-# edited in the database directly (EST-0104).
-reset_parasitics
-set copy_delays [delay_early_leaves]
-puts "eco final: $copy_delays delay cells ahead of leaf buffers after the copies"
+dict for {name deficit} [leaf_deficits] {
+  puts [format "eco final: after the copies, %s arrives %.3f ns early" $name $deficit]
+}
 reports::timing $reports/timing_eco_final_estimate.txt
 set slow [slow_pins $slew_target $reports/slew_eco_final_after.txt]
 puts "eco final: [dict size $slow] pins over $slew_target ns on the estimate of the changed nets"
