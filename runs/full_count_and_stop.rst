@@ -100,3 +100,12 @@ On commit 7ae86d0, ``signoff run signoff/pcc.toml --only
 lock,design,bench,coverage,mutants`` passed: bench 14 of 14, coverage 3 of
 3, mutants 2 of 2. Its one survivor is the inverted shadow-gate clock that
 the clock-gate edge test answers.
+
+Run sign 21 laid the mended RTL out with power attempt 1 (``make signoff``
+on a clean clone of bd742ef). At ``pcc`` the checks that judge the RTL
+and its netlists passed: bench, coverage, mutants, gatesim 18 of 18,
+equiv 6 of 6, structure and rtl. The crossings check found every crossing
+listed and structured as declared, ``wp_gray`` with no full flag beside it,
+and failed only because sign 20's pending row for a lockup latch no longer
+fails. The two new tests and the other own checks passed beside it. The
+misses of that run are the layout's (runs/power_attempt_1.rst).

@@ -231,11 +231,71 @@ loop at 16 clk_smp cycles on the RTL and the final netlist, scan shift with
 0 errors in every chain, the four-state runs with no unknown control
 output, and the clock-gate edge test.
 
+Sign 21 to 23: the gates on the clk_smp branch
+==============================================
+
+Sign 21 is one ``make signoff`` on a clean clone of bd742ef, whose last
+ECO stage left the clock gates on the branch buffer when it copied it, with
+the two RTL mends of runs/full_count_and_stop.rst. The gates were dropped
+from the copy's loads after the farther half had been chosen, so the copy
+took one load, the delay cell ahead of the snapshot gate, and the branch
+buffer kept the rest. On the command's extraction that net carries
+0.340 pF at 0.524 ns of slew:
+
+::
+
+    18  340.1646    0.5238    0.7137    1.6712 ^ clk_smp_branch/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.012      0.100    0.579     2.251 ^ u_apb/config_gate/u_cell/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+     ...                                4.017 ^ u_apb/cfg_ki_c[2]_reg/CLK
+
+The configuration gate takes 0.58 ns at that slew, and its registers,
+four buffer levels below it, are the latest clk_smp sinks. The own clock
+figures of sign 21 at func ss missed clk_smp insertion (4.017 ns), skew
+(0.722 ns), the crossing spread (0.786 ns) and clk_half insertion
+(3.582 ns), and the command's electrical check found 21 pins of that net
+over 0.5 ns (worst 0.5414 ns). One setup endpoint missed by 0.0126 ns, the
+timing NCO's add from ``u_loop/tstep[0]_reg`` to ``u_interp/theta[31]_reg``
+(10.28 ns of data path). The power goal passed with 39.034 mW of logic
+(sign 20: 38.579 mW).
+
+Two changes to the last ECO stage alone were tried on a copy of sign 21's
+build, and both were taken back:
+
+========================================== ========= ========= ========= ========= ========
+Own extraction, func ss (ns)               clk_smp   clk_smp   crossing  clk_half  clk_sym
+                                           insertion skew      spread    insertion insertion
+========================================== ========= ========= ========= ========= ========
+sign 21, gates left on the branch buffer   4.017     0.722     0.786     3.582     3.486
+sign 22, the copy takes two quadrant       3.716     1.015     0.881     3.581     3.495
+buffers and none of the gates
+sign 23, the copy takes the gates, then    3.945     0.516     0.555     3.677     3.725
+the early leaves are delayed again
+limit                                      3.5       0.6       0.5       3.5       3.5
+========================================== ========= ========= ========= ========= ========
+
+Sign 22's copy moved two quadrants' trees 1 ns ahead of the configuration's
+registers. Its first two sessions stopped with ODB-0370 on a quadrant
+buffer's dont_touch, and the third's shift hold session with DPL-0033 on
+the padding of ``u_hbuf_rd/_2764_``. Sign 23 ran the window pass again
+after the copy, which added 152 delay cells and met the skew limit, but the
+pass can only delay, and the loaded branch sets the latest arrival, so
+every core clock came out over its insertion limit. The figures of both are
+from the stage's database before its hold sessions, which do not change the
+clock network.
+
+The four clk_smp gates and two delay cells load the branch net that the
+clock stage had balanced for four quadrant buffers. The gates need a
+driver of their own off the branch, as the pclk gate has beside its pin,
+so that the branch keeps release 1.1's load and the clock stage balances
+each gated tree against that driver. That is a change of the clock stage
+and reruns the flow from there.
+
 Not yet judged
 ==============
 
-The ECO of release 1.2 was not applied to this database, so ``pcc_eco``
-and its goal of 41.3 mW are not judged. Sign 20 is not a clean-checkout run: it resumed sign 19's build
-folder from the clock stage, ran ECO round 2 and the first session of the
-last ECO stage outside make, under the fixes above, and kept rounds 0 and 1.
-Release 1.3 needs one clean-checkout ``make signoff`` at its commit.
+Sign 20 is not a clean-checkout run: it resumed sign 19's build folder
+from the clock stage, ran ECO round 2 and the first session of the last
+ECO stage outside make, under the fixes above, and kept rounds 0 and 1.
+Signs 22 and 23 are stage tries on a copy of sign 21's build and were not
+signed off. Release 1.3 needs the clock stage's change and then one
+clean-checkout ``make signoff`` at its commit that passes at both levels.

@@ -772,3 +772,33 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 0
      - 626,140
      - power_attempt_1
+   * - sign 21 (make signoff, no arguments, on a clean clone of bd742ef, empty build folder; the checkout moved to 161595a during hold repair, before the ECO and sign-off steps, which changed no flow, RTL, constraint or configuration file)
+     - release flow to the GDS in 9,400 s (placement 1,198 s, routing 1,661 s, last ECO 1,439 s); signoff run pcc: SIGNOFF FAIL, 27 passed, crossings (the pending row of sign 20's lockup-latch miss no longer fails: fixed), slack (-0.0126 ns, u_loop/tstep[0]_reg to u_interp/theta[31]_reg) failed, electrical (21 pins, worst 0.5414 ns, clk_smp branch net) and rebuilt open; logic power 39.034 mW (goal 40.7), total 103.056 mW; own clock figures: clk_smp insertion 4.017 ns, skew 0.722 ns, crossing spread 0.786 ns, clk_half insertion 3.582 ns; other own checks pass; ECO stage 4,618 s
+     - 47,486 (synthesis, command's count)
+     - -0.013 (sign-off)
+     - -0.013
+     - +0.030 (sign-off, ff)
+     - 0 (router)
+     - 0
+     - 630,620
+     - full_count_and_stop, power_attempt_1
+   * - sign 22 (the last ECO stage at dfe5eec, then b57b60f and 81e5ed5, on a copy of sign 21's build)
+     - the copy of clk_smp_branch took two quadrant buffers and left the gates: on the own extraction of the stage's database clk_smp skew 1.015 ns (u_eq/tap_re[0][57]_reg at 2.701 ns, u_apb/cfg_ki_c[2]_reg at 3.716 ns); two sessions stopped with ODB-0370 on a quadrant buffer's dont_touch, and the third's shift hold session with DPL-0033 (padding of u_hbuf_rd/_2764_); the changes were taken back (e207b2c)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_attempt_1
+   * - sign 23 (the last ECO stage at d509763 on the copy of sign 21's build)
+     - the copy of clk_smp_branch took the gates again and 152 delay cells balanced the early leaves after it; on the own extraction of the stage's database clk_smp skew 0.516 ns, crossing spread 0.555 ns, insertion 3.945 ns (clk_smp), 3.677 ns (clk_half), 3.725 ns (clk_sym); taken back (07b0389)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_attempt_1

@@ -21,7 +21,7 @@ start = "$release/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # except list, written by flow/eco_frozen.py from the ECO stage's change list
 except = [
-  # removed: dead gates of the changed registers' old cones, swept (95)
+  # removed: dead gates of the changed registers' old cones, swept (90)
   "u_det/_3250_",
   "u_det/_3251_",
   "u_det/_3252_",
@@ -107,35 +107,33 @@ except = [
   "u_det/_6435_",
   "u_det/_6436_",
   "u_det/_6437_",
-  "u_det/place32258",
-  "u_det/place32259",
-  "u_det/place32680",
-  "u_det/place32681",
-  "u_det/place32682",
-  "u_det/place33265",
-  "u_det/place33266",
-  "u_det/place35280",
-  "u_det/wire36883",
-  "u_det/wire36884",
-  # moved: changed registers that also drive a cone leaf, one size up, and legalized (18)
+  "u_det/place32653",
+  "u_det/place32654",
+  "u_det/place33227",
+  "u_det/place33228",
+  "u_det/place35531",
+  # moved: changed registers that also drive a cone leaf, one size up, and legalized (21)
   "u_det/hold_mid_i[0]_reg",
+  "u_det/hold_mid_i[1]_reg",
+  "u_det/hold_mid_i[2]_reg",
   "u_det/hold_mid_i[3]_reg",
-  "u_det/hold_mid_i[4]_reg",
-  "u_det/hold_mid_i[9]_reg",
+  "u_det/hold_mid_i[5]_reg",
+  "u_det/hold_mid_i[6]_reg",
+  "u_det/hold_mid_i[8]_reg",
+  "u_det/hold_mid_q[0]_reg",
   "u_det/hold_mid_q[1]_reg",
-  "u_det/hold_mid_q[5]_reg",
-  "u_det/hold_mid_q[6]_reg",
-  "u_det/hold_mid_q[7]_reg",
-  "u_det/stage_s_i[1]_reg",
-  "u_det/stage_s_i[3]_reg",
+  "u_det/hold_mid_q[2]_reg",
+  "u_det/hold_mid_q[3]_reg",
+  "u_det/hold_mid_q[4]_reg",
+  "u_det/hold_mid_q[8]_reg",
+  "u_det/stage_s_i[0]_reg",
+  "u_det/stage_s_i[2]_reg",
   "u_det/stage_s_i[6]_reg",
-  "u_det/stage_s_i[7]_reg",
-  "u_det/stage_s_i[8]_reg",
   "u_det/stage_s_i[9]_reg",
   "u_det/stage_s_q[1]_reg",
+  "u_det/stage_s_q[2]_reg",
   "u_det/stage_s_q[3]_reg",
-  "u_det/stage_s_q[5]_reg",
-  "u_det/stage_s_q[7]_reg",
+  "u_det/stage_s_q[4]_reg",
   # clock tree: registers that the patch adds, each on the clock leaf of a neighbour (33)
   "u_det/blend_base_i[0]_reg",
   "u_det/blend_base_i[10]_reg",
@@ -170,7 +168,7 @@ except = [
   "u_interp/x_weight[1]_reg",
   "u_rot/y_weight[0]_reg",
   "u_rot/y_weight[1]_reg",
-  # clock tree: copies of a crowded leaf buffer for the added registers (2)
+  # clock tree: copies of a crowded leaf buffer for the added registers (1)
   "*/eco_clock_leaf_*",
 ]
 # end of the written except list

@@ -92,35 +92,58 @@ The RTL is frozen at commit 8af24f6 (the carry-save equalizer); later RTL
 changes need a reason from a report, a review or a failing test, recorded
 in their commit. The ECO of release 1.2 leaves it as it is and patches a
 copy. Commit 5d74846 adds four clock gates to `pcc_apb`, with the power
-report of sign 18 as its reason (below).
+report of sign 18 as its reason, and commit 7ae86d0 mends two faults of
+the RTL of 1.1 and 1.2.1 (below).
 
-Power recovery for release 1.3 is in progress, and release 1.3 is not
-made. The goal is at most 40.7 mW of logic power (`power_mw -
-macro_power_mw` at tt on the workload) at `pcc` and 41.3 mW at `pcc_eco`,
-against 47.9 and 48.6 mW in 1.1 and 1.2. Attempt 1 (runs/power_attempt_1.rst)
-gates the APB shadows, configuration, snapshot and debug word, and sizes
-the clock tree's leaf buffers by their sinks. On run sign 20's final
-database the sign-off command's power check reads 38.58 mW of logic and
-102.60 mW in all (sign 18: 47.89 and 111.91 mW): clock network 7.78 mW
-(13.24), registers 11.01 mW (14.93), combinational 19.80 mW (19.72),
-leakage 0.14 mW. Sign 20 is not a clean-checkout run. It resumed the build
-folder of sign 19 (which stopped in the clock stage) from the clock stage,
-and two stages ran outside make after faults that their fixes now handle:
-detailed routing in an ECO round that ended on DRT-1231, and EST-0104 in the
-last ECO stage. Its sign-off of `pcc` (`make release-signoff`) ended
-SIGNOFF FAIL with 28 checks passed: setup +0.014 ns, hold +0.043 ns and the
-power goal met, but the crossings check failed on a scan chain that put a
-reset synchronizer's first stage ahead of a lockup latch (fixed in
-5dfb2c5, not yet rerun), and three pins of one net read 0.558 ns of slew
-at ss. The own clock figures miss too: the last ECO stage moved the clock
-gates onto a copy of the clk_smp branch buffer without balancing them
-again, so the gated configuration and snapshot registers arrive about
-0.8 ns early, which puts clk_smp skew at 0.812 ns and the crossing spread
-at 0.999 ns. Each miss
-stands in `signoff/pending`. The ECO of release 1.2 has not been applied
-to this database, so `pcc_eco` is not judged. From commit 5d74846 on, `make`
-builds this attempt: releases 1.1 and 1.2.1 rebuild from their own
-commits (b94a9e4 and 92623be), not from the present one. `views/` and
+Release 1.3 is in progress, and it is not made. It holds power attempt 1
+(runs/power_attempt_1.rst) and the two mends (runs/full_count_and_stop.rst):
+
+- The read side takes `FULL` and the written count from the synchronized
+  `WP` alone (specification, History buffer). The write side's full flag
+  had crossed apart from the pointer, and one clk_half edge of difference
+  between the two gave a count of 0, which could stop a running canceller
+  with UNDERFLOW when the buffer filled.
+- The loop steps return to nominal only after the last active sample has
+  left the rotator, so every residual of a stop with the loops closed is the
+  running residual or the sample.
+
+Each mend has a test that fails on the RTL before it, which stands in
+`tests/faults` as its bad input: `make full-count` (tests/full_count) and
+`make stop-residual` (tests/stop_residual). Both run in CI and among the
+own checks.
+
+The figures of release 1.3's work come from run sign 21, one `make
+signoff` with no arguments on a clean clone of bd742ef with `build/`
+linked to an empty folder. Its checkout moved to 161595a during hold
+repair, before the ECO and sign-off steps; that step changed the line
+numbers of the ECO patch, tests and documents, and no flow, RTL,
+constraint or configuration file. The flow and RTL of the present commit
+are those of the run. At `pcc` it ended **SIGNOFF FAIL** with 27 checks
+passed:
+
+- The power goal passed: 39.03 mW of logic and 103.06 mW in all at tt on
+  the workload, against 47.89 and 111.91 mW in 1.1.
+- Hold is +0.030 ns (ff), and one setup endpoint misses by 0.0126 ns at
+  func ss, the timing NCO's add.
+- The electrical check finds 21 pins over 0.5 ns of slew, worst 0.5414 ns,
+  all on the clk_smp branch net.
+- Crossings failed only because the pending row of sign 20's lockup-latch
+  miss no longer fails; the row is gone.
+- The own clock figures miss clk_smp insertion (4.017 ns), clk_smp skew
+  (0.722 ns), the crossing spread (0.786 ns) and clk_half insertion
+  (3.582 ns).
+- bench, coverage, mutants, gatesim, equiv, structure, routing, DRC, LVS
+  and IR passed, and so did the other own checks, the two new
+  tests among them.
+
+Both slew and clock misses come from the clock gates, which load the clk_smp
+branch net (0.340 pF at 0.524 ns of slew). The configuration's registers
+arrive 0.7 ns after the others. Runs sign 22 and 23 tried changes to the
+last ECO stage alone and were taken back. The fix belongs in the clock
+stage: the gates get a driver of their own off the branch.
+Every miss stands in `signoff/pending`. From commit 5d74846 on, `make`
+builds this work: releases 1.1 and 1.2.1 rebuild from their own commits
+(b94a9e4 and 92623be), not from the present one. `views/` and
 `views/eco/` still hold the views of those releases, so the rebuilt check
 of both levels fails at this commit and stands in `signoff/pending`.
 
@@ -169,8 +192,9 @@ only reports congestion (`CONGESTION=0`). Once the design is placed,
 floorplan check start, beside scan stitching, the floorplan check
 (`make check-floorplan`), the trace and shift of the chains on the scan
 netlist and the bad-input test of that check. The sources' checks also run
-the clock-gate edge test (`make gate-edges`, tests/gating/README.rst) and
-its bad input.
+the clock-gate edge test (`make gate-edges`, tests/gating/README.rst), the
+written-count test (`make full-count`) and the stop test (`make
+stop-residual`), each with its bad input.
 
 Placement is most of CI's time, and most of it is timing-driven global
 placement, whose two rounds of design repair run on one thread (829 of
@@ -179,7 +203,8 @@ a clean clone with `../shared` beside it and an empty HOME passed in
 1,062 s at 5014651, beside two flow runs and a sign-off run (placement
 847 s), in 1,027 s at 67060a2, which adds the clock-gate edge test,
 beside a whole `make signoff` (placement 814 s), and in 1,165 s at
-5dfb2c5, beside a sign-off run. Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
+5dfb2c5, beside a sign-off run. At 161595a, which adds the two tests of
+the RTL mends, it passed in 1,601 s beside run sign 21's ECO rounds. Before these changes it took 1,042 to 1,492 s at 5266873, 0c5f104
 and 44070cc: the same placement log took 811 s in one of them and 1,156 s
 in another, so the machine's speed varies by about a third.
 
@@ -188,7 +213,8 @@ in another, so the machine's speed varies by about a third.
 | `make synth`, `floorplan`, `place` | Yosys synthesis, outline, band, pins and grid, placement and a global route for the congestion report |
 | `make scan`, `clock`, `route`, `eco`, `eco-final`, `final`, `gds` | chains, clock trees and hold repair, routing, repair on the extraction and antenna ECO, the last ECO on the clock lines, crossing window and slew with hold after it, final database, GDS |
 | `make signoff` | both releases: every stage to the GDS; then the views, the sign-off command and the own checks of 1.1 beside the ECO's stages; then the ECO's views, sign-off command and own checks |
-| `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state, clock-gate edges; each on its bad input |
+| `make own-checks`, `own-check-faults` | clock figures, utilization, loop latency, scan shift, four-state, clock-gate edges, written count, residuals at a stop; each on its bad input |
+| `make full-count`, `stop-residual` | the written count across the first FULL with late synchronizer bits; residuals at three kinds of stop with both loops closed, against the model |
 | `make handoff` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, constraints of both modes |
 | `make eco-source`, `eco-synth`, `eco-function` | patched copy of the sources with its vectors, its synthesis, the functional ECO on the release's final database to the GDS, in `build/pcc_eco/` |
 | `make eco-signoff` | the ECO's stages on the release's database, its views, `signoff run signoff/pcc_eco.toml` and its own checks |
@@ -228,6 +254,7 @@ command and judge only what it does not measure.
 | doc/integration.rst | integration notes for the modem top: outline, pins, power, clocks, resets, budgets, test, views |
 | doc/release.rst | releases 1.1 (signed off) and 1.0 (not signed off): views, sign-off result by check, own checks, release run |
 | tb/README.rst | testbench runs and what each checks |
+| tests/gating, tests/full_count, tests/stop_residual | the clock-gate edge, written-count and stop testbenches, each with its README |
 | runs/ | table of flow runs and a record of each run that decided something |
 | eco/ | the functional ECO of release 1.2: RTL and testbench patches, changed registers |
 | signoff/pending | what is not met yet, with its figure and cause |
