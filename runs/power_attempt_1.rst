@@ -256,7 +256,12 @@ figures of sign 21 at func ss missed clk_smp insertion (4.017 ns), skew
 over 0.5 ns (worst 0.5414 ns). One setup endpoint missed by 0.0126 ns, the
 timing NCO's add from ``u_loop/tstep[0]_reg`` to ``u_interp/theta[31]_reg``
 (10.28 ns of data path). The power goal passed with 39.034 mW of logic
-(sign 20: 38.579 mW).
+(sign 20: 38.579 mW). The ECO of release 1.2 on that database
+(``pcc_eco``) met its goal with 39.785 mW and has the same slew, setup
+and clock misses. It also misses hold in the shift mode on one input path
+(``smp_i[0]`` to ``u_eq/pin_i[0]_reg``, -0.0208 ns at ff), and 33 clock
+pins of the registers that it adds read up to 265 ps at tt against
+150 ps.
 
 Two changes to the last ECO stage alone were tried on a copy of sign 21's
 build, and both were taken back:
@@ -281,7 +286,11 @@ after the copy, which added 152 delay cells and met the skew limit, but the
 pass can only delay, and the loaded branch sets the latest arrival, so
 every core clock came out over its insertion limit. The figures of both are
 from the stage's database before its hold sessions, which do not change the
-clock network.
+clock network. Sign 23 then ran to its GDS, and ``signoff run
+signoff/pcc.toml --only electrical,slack,power,goals`` on it read setup
++0.0016 ns, hold +0.051 ns, 39.11 mW of logic, and 20 pins over 0.5 ns of
+slew, worst 0.5231 ns at ``clk_gate_delay_0/A`` on the same branch net
+(its goals item stopped on figures that only the unrun checks measure).
 
 The four clk_smp gates and two delay cells load the branch net that the
 clock stage had balanced for four quadrant buffers. The gates need a

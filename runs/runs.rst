@@ -773,7 +773,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 626,140
      - power_attempt_1
    * - sign 21 (make signoff, no arguments, on a clean clone of bd742ef, empty build folder; the checkout moved to 161595a during hold repair, before the ECO and sign-off steps, which changed no flow, RTL, constraint or configuration file)
-     - release flow to the GDS in 9,400 s (placement 1,198 s, routing 1,661 s, last ECO 1,439 s); signoff run pcc: SIGNOFF FAIL, 27 passed, crossings (the pending row of sign 20's lockup-latch miss no longer fails: fixed), slack (-0.0126 ns, u_loop/tstep[0]_reg to u_interp/theta[31]_reg) failed, electrical (21 pins, worst 0.5414 ns, clk_smp branch net) and rebuilt open; logic power 39.034 mW (goal 40.7), total 103.056 mW; own clock figures: clk_smp insertion 4.017 ns, skew 0.722 ns, crossing spread 0.786 ns, clk_half insertion 3.582 ns; other own checks pass; ECO stage 4,618 s
+     - release flow to the GDS in 9,400 s (placement 1,198 s, routing 1,661 s, last ECO 1,439 s); signoff run pcc: SIGNOFF FAIL, 27 passed, crossings (the pending row of sign 20's lockup-latch miss no longer fails: fixed), slack (-0.0126 ns, u_loop/tstep[0]_reg to u_interp/theta[31]_reg) failed, electrical (21 pins, worst 0.5414 ns, clk_smp branch net) and rebuilt open; logic power 39.034 mW (goal 40.7), total 103.056 mW; own clock figures: clk_smp insertion 4.017 ns, skew 0.722 ns, crossing spread 0.786 ns, clk_half insertion 3.582 ns; other own checks pass; ECO stage 4,618 s; signoff run pcc_eco: SIGNOFF FAIL, 27 passed, frozen (1.2.1's exception list; the list written anew passes), slack (setup -0.0159 ns, shift hold -0.0208 ns at ff on smp_i[0]), clocks (33 pins of the ECO's registers up to 265 ps at tt) and electrical (25 pins) failed; logic power 39.785 mW (goal 41.3), cancellation 23.18 dB
      - 47,486 (synthesis, command's count)
      - -0.013 (sign-off)
      - -0.013
@@ -793,7 +793,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      -
      - power_attempt_1
    * - sign 23 (the last ECO stage at d509763 on the copy of sign 21's build)
-     - the copy of clk_smp_branch took the gates again and 152 delay cells balanced the early leaves after it; on the own extraction of the stage's database clk_smp skew 0.516 ns, crossing spread 0.555 ns, insertion 3.945 ns (clk_smp), 3.677 ns (clk_half), 3.725 ns (clk_sym); taken back (07b0389)
+     - the copy of clk_smp_branch took the gates again and 152 delay cells balanced the early leaves after it; on the own extraction of the stage's database clk_smp skew 0.516 ns, crossing spread 0.555 ns, insertion 3.945 ns (clk_smp), 3.677 ns (clk_half), 3.725 ns (clk_sym); to the GDS, then signoff run --only electrical,slack,power,goals: setup +0.0016 ns, hold +0.051 ns, logic 39.11 mW, 20 pins over 0.5 ns (worst 0.5231 ns, branch net); taken back (07b0389)
      -
      -
      -

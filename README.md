@@ -141,6 +141,19 @@ branch net (0.340 pF at 0.524 ns of slew). The configuration's registers
 arrive 0.7 ns after the others. Runs sign 22 and 23 tried changes to the
 last ECO stage alone and were taken back. The fix belongs in the clock
 stage: the gates get a driver of their own off the branch.
+
+At `pcc_eco` the same run ended **SIGNOFF FAIL** with 27 checks passed.
+The goal passed with 39.79 mW of logic (1.2: 48.6 mW), the bench gives
+23.18 dB of cancellation, and DRC, LVS, crossings, equiv, gatesim and
+mutants passed. It has the slew and setup misses of `pcc` and its own
+clock figures miss as at `pcc`; besides, one input path misses hold in
+the shift mode by 0.021 ns (ff), and 33 clock pins of registers that the
+ECO adds read up to 265 ps at tt against 150 ps. The frozen check failed
+on the exception list of 1.2.1; `make eco-frozen` wrote the list anew
+from that run's changes, and `signoff run signoff/pcc_eco.toml --only
+frozen` on the run's databases then passed. The ECO patch's hunks in
+`pcc.sv` moved by three lines with the first mend, and its text is
+unchanged.
 Every miss stands in `signoff/pending`. From commit 5d74846 on, `make`
 builds this work: releases 1.1 and 1.2.1 rebuild from their own commits
 (b94a9e4 and 92623be), not from the present one. `views/` and
