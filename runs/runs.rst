@@ -773,7 +773,7 @@ From route 1 on, timing is the sign-off command's, on its own extraction.
      - 626,140
      - power_attempt_1
    * - sign 21 (make signoff, no arguments, on a clean clone of bd742ef, empty build folder; the checkout moved to 161595a during hold repair, before the ECO and sign-off steps, which changed no flow, RTL, constraint or configuration file)
-     - release flow to the GDS in 9,400 s (placement 1,198 s, routing 1,661 s, last ECO 1,439 s); signoff run pcc: SIGNOFF FAIL, 27 passed, crossings (the pending row of sign 20's lockup-latch miss no longer fails: fixed), slack (-0.0126 ns, u_loop/tstep[0]_reg to u_interp/theta[31]_reg) failed, electrical (21 pins, worst 0.5414 ns, clk_smp branch net) and rebuilt open; logic power 39.034 mW (goal 40.7), total 103.056 mW; own clock figures: clk_smp insertion 4.017 ns, skew 0.722 ns, crossing spread 0.786 ns, clk_half insertion 3.582 ns; other own checks pass; ECO stage 4,618 s; signoff run pcc_eco: SIGNOFF FAIL, 27 passed, frozen (1.2.1's exception list; the list written anew passes), slack (setup -0.0159 ns, shift hold -0.0208 ns at ff on smp_i[0]), clocks (33 pins of the ECO's registers up to 265 ps at tt) and electrical (25 pins) failed; logic power 39.785 mW (goal 41.3), cancellation 23.18 dB
+     - whole make signoff in 19,198 s, release flow to the GDS in about 9,400 s (placement 1,198 s, routing 1,661 s, last ECO 1,439 s); signoff run pcc: SIGNOFF FAIL, 27 passed, crossings (the pending row of sign 20's lockup-latch miss no longer fails: fixed), slack (-0.0126 ns, u_loop/tstep[0]_reg to u_interp/theta[31]_reg) failed, electrical (21 pins, worst 0.5414 ns, clk_smp branch net) and rebuilt open; logic power 39.034 mW (goal 40.7), total 103.056 mW; own clock figures: clk_smp insertion 4.017 ns, skew 0.722 ns, crossing spread 0.786 ns, clk_half insertion 3.582 ns; other own checks pass; ECO stage 4,618 s; signoff run pcc_eco: SIGNOFF FAIL, 27 passed, frozen (1.2.1's exception list; the list written anew passes), slack (setup -0.0159 ns, shift hold -0.0208 ns at ff on smp_i[0]), clocks (33 pins of the ECO's registers up to 265 ps at tt) and electrical (25 pins) failed; logic power 39.785 mW (goal 41.3), cancellation 23.18 dB; the ECO's own checks pass but for the clock figures, which miss as at pcc
      - 47,486 (synthesis, command's count)
      - -0.013 (sign-off)
      - -0.013
