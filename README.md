@@ -25,7 +25,7 @@ to judge) with every own check passing. `make handoff` and the release run,
 `signoff run signoff/pcc.toml --release`, followed on its build and ended
 **SIGNOFF PASS** (32 passed) at commit 565a154, which only names the final
 netlist for two fault entries; at b94a9e4 those two faults could not find
-it in the command's copy of the project (doc/release.rst). `signoff/pending` is empty. `views/` holds the views of
+it in the command's copy of the project (doc/release.rst). `signoff/pending` was empty at that release. `views/` holds the views of
 release 1.1, and `runs/signoff.csv` the figures that sign 15 recorded.
 
 Against release 1.0 (run sign 12 on the flow of b3ee305, not signed off),
@@ -80,7 +80,7 @@ path), cancellation 23.18 dB, and the frozen check names the 148 cells
 that the ECO changes instead of three whole units. Its views replace
 those of 1.2 under `views/eco/`, and the figures are the `pcc_eco` rows of
 `runs/signoff.csv`. The release run (`--release`) on the build of run sign 17, whose databases equal sign 18's, ended SIGNOFF PASS with 33 passed.
-doc/release.rst compares 1.2.1 with 1.2. `signoff/pending` is empty.
+doc/release.rst compares 1.2.1 with 1.2. `signoff/pending` was empty at that release.
 
 Runs sign 16 (`make signoff THREADS=8` on a clean clone of 379168b, 181
 minutes) and sign 17 (the present `make signoff`, 226 minutes, both beside
