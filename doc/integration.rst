@@ -252,13 +252,14 @@ from the pin to the synchronizers is bounded to 11.9 ns by the constraints.
      - The APB shadow registers return to their reset values and ``pready``
        is low. The core keeps running on its loaded configuration.
 
-The minimum lengths hold with the clocks running. ``clk_smp`` must run
-during ``rst_n``, because the divider takes a synchronous reset. An APB or
-uplink access in the first cycle after a release is served normally. The
-sample port takes samples from the third rising ``clk_smp`` edge after the
-release of ``rst_n``. The samples of the first two edges get ``res_valid``
-low. With ``test_mode`` high
-the synchronizers are bypassed and the resets reach the flops directly.
+The minimum lengths hold with the clocks running. ``clk_smp`` must run during
+``rst_n``, because the divider takes a synchronous reset. An APB or uplink
+access in the first cycle after a release is served normally. The sample taken
+at the first rising ``clk_smp`` edge after the release of ``rst_n`` gets
+``res_valid`` low, and so may the one taken at the second, as the reset
+synchronizer resolves. From the third edge on, every sample is taken. With
+``test_mode`` high the synchronizers are bypassed and the resets reach the
+flops directly.
 
 Port budgets
 ============

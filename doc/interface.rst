@@ -52,9 +52,10 @@ cycle.
 
 A sample is taken on every rising ``clk_smp`` edge. ``res_valid`` follows
 ``smp_valid`` with the fixed latency ``LAT_RES`` (see Pipeline constants), and
-a residual with ``res_valid`` low carries no meaning. The sample port takes
-samples from the third rising ``clk_smp`` edge after the release of
-``rst_n``. The samples of the first two edges get ``res_valid`` low.
+a residual with ``res_valid`` low carries no meaning. The sample taken at the
+first rising ``clk_smp`` edge after the release of ``rst_n`` gets
+``res_valid`` low, and so may the one taken at the second, as the reset
+synchronizer resolves. From the third edge on, every sample is taken.
 
 Reset behaviour at the ports
 ----------------------------
